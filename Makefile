@@ -14,10 +14,10 @@ all: signoff
 
 # MODEL
 model-test:
-	$(PYTHON) -m pytest -q model
+	OPENBLAS_NUM_THREADS=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 vectors:
-	$(PYTHON) model/gen_vectors.py --out tb/vectors
+	OPENBLAS_NUM_THREADS=1 $(PYTHON) model/gen_vectors.py --out tb/vectors
 
 # SIGN-OFF GROUPS
 lock:

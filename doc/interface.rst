@@ -171,9 +171,15 @@ The cluster checks the beat and rejects the block, with the error code given, wh
 - turbo f1 is even or not below K, f2 is odd or not below K, the iteration cap is 0 or above 8, or F is not
   below K (code 3).
 
-Fields that a mode does not use are not checked. The QPP pair itself is not checked against the standard's
-table. A pair that sends two requests to one a priori memory in one cycle ends the block with code 7 during
-its first interleaved half-iteration.
+Where a beat breaks several rules, the lowest code is reported. Fields that a mode does not use are not
+checked. The QPP pair itself is not checked against the standard's table.
+
+- With f1 odd and f2 even, core c's request goes to memory (m + c f1) mod 4 for a common m, so a pair that
+  passes the checks never sends two requests to one memory. The crossbar still flags such a case, which then
+  ends the block with code 7 during its first interleaved half-iteration. No configuration that passes the
+  checks reaches it.
+- A pair that passes the checks but is not a permutation of 0 to K-1 (K = 40, f1 = 1, f2 = 2 is one) gives
+  undefined decisions and a normal status word. Nothing collides on a port.
 
 Turbo LLR beats
 ---------------
@@ -285,7 +291,7 @@ The status word has ``m_axis_tuser`` and ``m_axis_tlast`` high.
      - turbo decoding stopped early on a CRC-24 pass
    * - 18:14
      - half_iterations
-     - turbo half-iterations run, 1 to 16; 0 for Viterbi
+     - turbo half-iterations run, 1 to 16, the one that found a CRC pass included; 0 for Viterbi
    * - 20:19
      - mode
      - the configuration's mode
@@ -315,7 +321,9 @@ Viterbi blocks run the constraint-length 7 code of 3GPP TS 36.212, section 5.1.3
 and 165 (octal). Rate 1/2 blocks use the first two generators, start in state 0 and end in state 0 after six
 tail steps of zero input. Tail-biting blocks run two passes over the block and keep the second.
 
-Viterbi blocks go to the cores in turn and may decode side by side. A turbo block uses all four cores and
+Viterbi blocks go to the cores in turn and may decode side by side. The turn passes to the next core with
+every Viterbi configuration that passes its checks, whether or not its framing later fails, and goes back to
+core 0 after ``rst_n`` and after MBIST. A turbo block uses all four cores and
 waits until every core is free. Output always follows the order of arrival.
 
 Shared resources
