@@ -356,8 +356,8 @@ The order of requests that meet on one resource is fixed as follows. Each rule i
 Throughput
 ==========
 
-Back-to-back 6144-bit blocks at three iterations with early stopping off leave one status word every 6,440
-cycles at the planned window (the plan, Throughput). The bench measures this as ``FIGURE block_cycles``.
+Back-to-back 6144-bit blocks at three iterations with early stopping off leave one status word every 6,386
+cycles (the plan, Throughput). The bench measures this as ``FIGURE block_cycles``.
 
 TAP and memory BIST
 ===================

@@ -252,9 +252,9 @@ Each core holds five SRAMs of the kit, each behind a wrapper that registers its 
 Word budgets at K = 6144, so S = 1536 and T = 768:
 
 - LLR memory: 384 channel words, and ceil(768 / W) - 1 saved boundaries an order in 64 words, which holds for
-  every W from 13 up. At W = 32 that is 23 of 64 words an order.
+  every W from 13 up. At W = 24 that is 31 of 64 words an order.
 - A priori memories: 768 of 1024 words.
-- FM memories: W words a window, at most 48 of 64.
+- FM memories: W words a window, 24 of 64 at W = 24 and at most 48.
 - Viterbi survivors: 128 steps of 64 bits in FM0 and FM1.
 
 Slow-corner clock-to-output of the SRAMs is 7.4 ns (1024x32), 6.4 ns (512x64) and 5.2 ns (64x64), which
@@ -275,17 +275,21 @@ Back to back at K = 6144 and three iterations:
      - cycles
    * - configuration beat, 1536 LLR beats, tail beat
      - 1538
-   * - one half-iteration: T = 768 steps, W = 32 of backward lag, about 17 of pipeline at the partition
-       edges, the crossbar and the memories
-     - 817
+   * - one half-iteration: T = 768 steps, W = 24 of backward lag, 16 of pipeline at the partition edges,
+       the crossbar and the memories
+     - 808
    * - six half-iterations
-     - 4902
+     - 4848
    * - output of the previous block, 4 bits a cycle a core on both ports of both memories
      - overlapped with the load (1536)
    * - total
-     - 6440
+     - 6386
 
-At W = 48 a half-iteration takes 833 cycles and the block 6536, still below the 7,000 of the requirement. The
+At W = 48 a half-iteration takes 832 cycles and the block 6530, still below the 7,000 of the requirement.
+
+We set W = 24. The first synthesis of the partition gave 27,758 cells at W = 32, of which the window buffer
+took 3,853, and every W in the allowed range leaves the partition above its planned 18,000 cells. The
+smallest window comes nearest, at about 26,800 cells. The
 LLR memory is loaded only between blocks, so load and decoding do not overlap. Early stopping costs no cycles
 because the check reads the decisions with the a priori values.
 

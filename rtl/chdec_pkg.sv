@@ -2,7 +2,7 @@
 package chdec_pkg;
 
   // SIZING
-  localparam int WINDOW = 32;              // radix-4 steps a window, 24 to 48
+  localparam int WINDOW = 24;              // radix-4 steps a window, 24 to 48
   localparam int CORES = 4;
   localparam int K_MAX = 6144;
   localparam int SEG_MAX = K_MAX / CORES;  // trellis steps in one segment
