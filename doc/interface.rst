@@ -73,11 +73,11 @@ All ports are synchronous to ``clk`` except the TAP pins, which belong to ``tck`
    * - ``ctl_done``
      - out
      - clk
-     - one-cycle pulse with each status word that leaves
+     - one-cycle pulse after each status word that leaves
    * - ``ctl_error``
      - out
      - clk
-     - one-cycle pulse with each status word that reports an error
+     - one-cycle pulse after each status word that reports an error
    * - ``tck``
      - in
      -
@@ -304,8 +304,9 @@ The status word has ``m_axis_tuser`` and ``m_axis_tlast`` high.
 
 For a rejected block only tag, error, code and mode are set.
 
-``ctl_done`` pulses for one cycle in the cycle the status word passes, and ``ctl_error`` with it when bit 8
-of the word is set.
+``ctl_done`` pulses for one cycle in the cycle after the status word passes, and ``ctl_error`` with it when
+bit 8 of the word is set. The flags come from registers, because the controller's 5.5 ns budget and the
+MAC's 4.5 ns on ``m_axis_tready`` leave no time for a path between them.
 
 Decoding
 ========
@@ -448,6 +449,7 @@ Resets
 
 While ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid``, ``ctl_done`` and ``ctl_error`` are low, so
 no beat passes. ``s_axis_tready`` rises at most four ``clk`` cycles after ``rst_n`` rises, and a beat offered
-from the first cycle after the release is taken then. While ``trst_n`` is low, ``tdo`` is low and the TAP sits in Test-Logic-Reset. Either reset
+from the first cycle after the release is taken then. The one exception is an MBIST start that the reset cut
+off and that runs after the release; ``s_axis_tready`` then stays low until the run ends. While ``trst_n`` is low, ``tdo`` is low and the TAP sits in Test-Logic-Reset. Either reset
 alone leaves the start and status handshake between the two clocks consistent: a start that a reset cuts off
 either runs once or not at all, and never runs twice.
