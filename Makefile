@@ -33,5 +33,7 @@ early:
 	  signoff run signoff/$$level.toml -j $(THREADS) --early $(EARLY_$$level) --out build/signoff_early/$$level; \
 	done
 
+include tests/checks.mk
+
 # CI
 test: model-test bench

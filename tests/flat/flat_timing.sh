@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=${OUT:-build/checks/flat}
+limit=${TIME_LIMIT:-3600}
+
+fail() {
+  echo "CHECK flat-timing FAIL: $*"
+  exit 1
+}
+
+# INPUTS
+top=${TOP:-chdec_cluster}
+part=${PART:-chdec_core}
+top_dir=${TOP_DIR:-build/signoff/$top}
+part_dir=${PART_DIR:-build/signoff/$part}
+top_netlist=${TOP_NETLIST:-$top_dir/layout/final.v}
+part_netlist=${PART_NETLIST:-$part_dir/layout/final.v}
+sdc=${SDC:-constraints/$top.sdc}
+read -r -a modes <<< "${MODES:-func shift mbist}"
+read -r -a corners <<< "${CORNERS:-slow_1p08V_125C fast_1p32V_m40C}"
+read -r -a srams <<< "${SRAMS-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}"
+
+command -v sta >/dev/null || fail "sta not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+for file in "$top_netlist" "$part_netlist" "$sdc"; do
+  [ -s "$file" ] || fail "missing $file"
+done
+for corner in "${corners[@]}"; do
+  for file in "$top_dir/parasitics/$corner.spef" "$part_dir/parasitics/$corner.spef"; do
+    [ -s "$file" ] || fail "missing $file"
+  done
+done
+mkdir -p "$out"
+
+# PARASITICS
+# Where a flat layout's names hold a slash, sign-off writes the divider as |. The netlist read here keeps such a
+# slash escaped, so a copy of the file escapes it too and goes back to the divider /.
+declare -A spef
+for corner in "${corners[@]}"; do
+  for level in top part; do
+    folder=$top_dir
+    [ "$level" = top ] || folder=$part_dir
+    file=$folder/parasitics/$corner.spef
+    divider=$(grep -m1 '^\*DIVIDER' "$file" | awk '{print $2}')
+    case $divider in
+      /) spef[$level.$corner]=$file ;;
+      '|')
+        spef[$level.$corner]=$out/$level.$corner.spef
+        sed -e '/^\*DIVIDER/,$ { /^\*DIVIDER/! s#\([^\\]\)/#\1\\/#g }' -e 's/^\*DIVIDER |$/*DIVIDER \//' "$file" \
+          > "${spef[$level.$corner]}" || fail "cannot copy $file"
+        ;;
+      *) fail "$file has no *DIVIDER line" ;;
+    esac
+  done
+done
+
+# SESSIONS
+# One session a mode and corner, as in sign-off: with several corners loaded, clock latencies mix.
+worst_setup=""
+worst_hold=""
+for mode in "${modes[@]}"; do
+  for corner in "${corners[@]}"; do
+    case $corner in
+      slow*) role=slow sram_corner=slow_1p08V_125C ;;
+      fast*) role=fast sram_corner=fast_1p32V_m55C ;;
+      typ*) role=typical sram_corner=typ_1p20V_25C ;;
+      *) fail "corner $corner is neither slow, typical nor fast" ;;
+    esac
+    libs=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib")
+    for name in "${srams[@]}"; do
+      libs+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_$sram_corner.lib")
+    done
+    for file in "${libs[@]}"; do
+      [ -s "$file" ] || fail "missing $file"
+    done
+
+    log=$out/$mode.$corner.log
+    status=0
+    LIBS="${libs[*]}" TOP=$top PART=$part TOP_NETLIST=$top_netlist PART_NETLIST=$part_netlist \
+      TOP_SPEF=${spef[top.$corner]} PART_SPEF=${spef[part.$corner]} SDC=$sdc \
+      SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner SIGNOFF_ROLE=$role REPORT=$out/$mode.$corner \
+      timeout "$limit" sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > "$log" 2>&1 || status=$?
+    [ "$status" -ne 124 ] || fail "$mode $corner: time-out after $limit s"
+    grep -q '^FLAT DONE$' "$log" || fail "$mode $corner: the session stopped ($(grep -m1 -i error "$log")), see $log"
+    missed=$(grep -c -E '^Warning [0-9]+: .*\.spef line [0-9]+, .* not found' "$log")
+    [ "$missed" -eq 0 ] || fail "$mode $corner: $missed names of the parasitics are not in the netlist, see $log"
+
+    setup=$(sed -n 's/^FLAT SETUP \(-\?[0-9.]\+\)$/\1/p' "$log")
+    hold=$(sed -n 's/^FLAT HOLD \(-\?[0-9.]\+\)$/\1/p' "$log")
+    unannotated=$(sed -n 's/^FLAT UNANNOTATED \([0-9]\+\)$/\1/p' "$log")
+    [ -n "$setup" ] && [ -n "$hold" ] && [ -n "$unannotated" ] || fail "$mode $corner: unparsed report, see $log"
+    echo "$mode $corner: setup $setup ns, hold $hold ns, $unannotated drivers without parasitics"
+    [ "$unannotated" -eq 0 ] || fail "$mode $corner: $unannotated drivers have no parasitics, see $out/$mode.$corner.annotation"
+    if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup > 1e6 || hold > 1e6) }'; then
+      fail "$mode $corner: no constrained path"
+    fi
+    worst_setup=$(awk -v a="$setup" -v b="${worst_setup:-$setup}" 'BEGIN { print (a < b ? a : b) }')
+    worst_hold=$(awk -v a="$hold" -v b="${worst_hold:-$hold}" 'BEGIN { print (a < b ? a : b) }')
+  done
+done
+
+echo "worst setup $worst_setup ns, worst hold $worst_hold ns over ${#modes[@]} modes and ${#corners[@]} corners"
+awk -v setup="$worst_setup" -v hold="$worst_hold" 'BEGIN { exit !(setup < 0 || hold < 0) }' \
+  && fail "negative slack: setup $worst_setup ns, hold $worst_hold ns, see $out/*.setup and *.hold"
+echo "CHECK flat-timing PASS"

@@ -1,0 +1,49 @@
+# LIBRARIES AND NETLISTS
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(TOP)
+
+# PARASITICS
+set parts [get_cells -quiet -filter "ref_name == $::env(PART)" *]
+if {![llength $parts]} {
+  error "$::env(TOP) holds no instance of $::env(PART)"
+}
+read_spef $::env(TOP_SPEF)
+foreach part $parts {
+  read_spef -path [get_full_name $part] $::env(PART_SPEF)
+}
+puts "FLAT PARTS [llength $parts]"
+
+# CONSTRAINTS
+# The mode and corner reach the SDC as they do in sign-off, with the tree built and clocks propagated.
+foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
+  set ::$name $::env($name)
+}
+set ::clock_tree_built 1
+source $::env(SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# ANNOTATION
+report_parasitic_annotation > $::env(REPORT).annotation
+set annotation [read [open $::env(REPORT).annotation]]
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> none partly]} {
+  error "report_parasitic_annotation gave no count"
+}
+puts "FLAT UNANNOTATED [expr {$none + $partly}]"
+
+# SLACK
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins} -digits 3 \
+  > $::env(REPORT).setup
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins} -digits 3 \
+  > $::env(REPORT).hold
+puts "FLAT SETUP [format %.4f [worst_slack -max]]"
+puts "FLAT HOLD [format %.4f [worst_slack -min]]"
+puts "FLAT DONE"
