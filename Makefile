@@ -8,7 +8,7 @@ PYTHON ?= python3
 THREADS ?= 4
 LEVELS := chdec_core chdec_cluster
 
-.PHONY: all test signoff model-test vectors bench early lock
+.PHONY: all test signoff model-test vectors bench mutants lock
 
 all: signoff
 
@@ -28,12 +28,11 @@ bench:
 	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench/$$level; \
 	done
 
-early:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --early $(EARLY_$$level) --out build/signoff_early/$$level; \
-	done
+mutants:
+	signoff run signoff/chdec_cluster.toml -j $(THREADS) --only coverage,mutants --out build/signoff_mutants/chdec_cluster
 
+include flow/flow.mk
 include tests/checks.mk
 
 # CI
-test: model-test bench
+test: model-test bench mutants flow-core-ci signoff-early-cluster

@@ -140,6 +140,11 @@ def viterbi(s):
         s.viterbi(VITERBI_TAIL_BITING, length, junk=length % 2 == 1)
         s.viterbi(VITERBI_TERMINATED, length, crc_b=1, junk=length % 2 == 0)
 
+    # Deep noise, one block a core, so that every metric and tie decides some output bit.
+    for mode, length in ((VITERBI_TAIL_BITING, 128), (VITERBI_TERMINATED, 96), (VITERBI_TAIL_BITING, 64),
+                         (VITERBI_TERMINATED, 128)):
+        s.viterbi(mode, length, ebn0=-3.0)
+
 
 def mixed(s):
     s.turbo(6144, iterations=1)

@@ -278,8 +278,14 @@ module chdec_seq
       if (load_turbo) begin
         cfg_seg_len <= entry_config[load_entry][14:4];
       end else begin
-        cfg_vit_tail_biting[vit_next] <= entry_config[load_entry][1:0] == 2'd1;
-        cfg_vit_len[8*vit_next +: 8] <= entry_config[load_entry][9:2];
+        // Write each core's field at a constant position. A part-select at a variable offset is read
+        // by Yosys as a shift by a negative amount, which its written netlist simulates as zero.
+        for (int c = 0; c < CORES; c++) begin
+          if (vit_next == 2'(c)) begin
+            cfg_vit_tail_biting[c] <= entry_config[load_entry][1:0] == 2'd1;
+            cfg_vit_len[8 * c +: 8] <= entry_config[load_entry][9:2];
+          end
+        end
       end
     end
   end
