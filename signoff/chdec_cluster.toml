@@ -3,8 +3,28 @@ design = "design.json"
 
 [files]
 synth = "build/flow/chdec_cluster/1_synth.v"
-odb = "build/flow/chdec_cluster/final.odb"
-gds = "build/flow/chdec_cluster/final.gds"
+odb = "build/flow/chdec_cluster/6_final.odb"
+gds = "build/flow/chdec_cluster/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/chdec_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chdec_cluster.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chdec_cluster.sdc"]
+
+# PARTITION AND ITS SRAMS
+[[macro]]
+name = "chdec_core"
+lef = "build/flow/chdec_core/chdec_core.lef"
+gds = "build/flow/chdec_core/6_final.gds"
+lib = { slow = "build/flow/chdec_core/chdec_core_slow.lib", typical = "build/flow/chdec_core/chdec_core_typical.lib", fast = "build/flow/chdec_core/chdec_core_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -14,3 +34,49 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released on clk through the reset synchroniser u_rst_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchroniser, and the tester holds rst_n high through the shift"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TRST* clears the TAP's tck registers directly; it is asserted and released with TCK stopped"
+
+# MBIST HANDSHAKE BETWEEN TCK AND CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_link_tck*req*"]
+reason = "the request level from the tck side, through the two-stage synchroniser u_req_sync on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_link_tck*cmd_start*", "*u_link_tck*cmd_clear*"]
+reason = "held with the request, and read on clk only after the request has passed its synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_link_clk*echo*"]
+reason = "the acknowledge level from the clk side, through the two-stage synchroniser u_ack_sync on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_link_clk*snapshot*"]
+reason = "the status snapshot is held while the acknowledge is high, and read on tck only after it has passed its synchroniser"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains and the partitions' chain-end flops are stitched by location after global placement"

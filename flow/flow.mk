@@ -1,0 +1,167 @@
+FLOW_CORE := build/flow/chdec_core
+FLOW_CLUSTER := build/flow/chdec_cluster
+OPENROAD_RUN := openroad -no_init -threads 4 -exit
+ORFS_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) NUM_CORES=4
+
+# Runs one openroad stage into its log, and shows the log's end when the stage fails.
+define openroad_stage
+	@mkdir -p $(dir $(2))
+	$(OPENROAD_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# CONTENT KEYS
+# Each stage depends on a key file that holds the hashes of its inputs. The key is rewritten only when a
+# hash changes, so a rerun redoes only the stages whose inputs changed in content.
+%.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PRECIOUS: %.key
+
+# PARTITION SYNTHESIS
+CORE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/chdec_core.json"))["files"]))')
+CORE_ORFS := $(FLOW_CORE)/orfs/results/ihp-sg13g2/chdec_core/base
+
+$(FLOW_CORE)/1_synth.key: $(CORE_RTL) designs/chdec_core.json flow/chdec_core/config.mk
+
+$(FLOW_CORE)/1_synth.v $(FLOW_CORE)/1_synth.odb &: $(FLOW_CORE)/1_synth.key
+	rm -rf $(FLOW_CORE)/orfs
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/chdec_core/config.mk WORK_HOME=$(CURDIR)/$(FLOW_CORE)/orfs synth \
+	  > $(FLOW_CORE)/1_synth.log 2>&1 || { tail -30 $(FLOW_CORE)/1_synth.log; exit 1; }
+	cp $(CORE_ORFS)/1_2_yosys.v $(FLOW_CORE)/1_synth.v
+	cp $(CORE_ORFS)/1_synth.odb $(FLOW_CORE)/1_synth.odb
+
+# PARTITION FLOORPLAN, SCAN FLOPS, GRID
+$(FLOW_CORE)/2_floorplan.key: flow/chdec_core/floorplan.tcl flow/libraries.tcl $(FLOW_CORE)/1_synth.v
+
+$(FLOW_CORE)/2_floorplan.odb: $(FLOW_CORE)/2_floorplan.key
+	$(call openroad_stage,flow/chdec_core/floorplan.tcl,$(FLOW_CORE)/2_floorplan.log)
+
+$(FLOW_CORE)/2_scan.key: flow/chdec_core/scan.tcl flow/libraries.tcl $(FLOW_CORE)/2_floorplan.odb
+
+$(FLOW_CORE)/2_scan.odb: $(FLOW_CORE)/2_scan.key
+	$(call openroad_stage,flow/chdec_core/scan.tcl,$(FLOW_CORE)/2_scan.log)
+
+$(FLOW_CORE)/2_pdn.key: flow/chdec_core/pdn.tcl flow/grid.tcl flow/libraries.tcl $(FLOW_CORE)/2_scan.odb
+
+$(FLOW_CORE)/2_pdn.odb: $(FLOW_CORE)/2_pdn.key
+	$(call openroad_stage,flow/chdec_core/pdn.tcl,$(FLOW_CORE)/2_pdn.log)
+
+# PARTITION PLACEMENT
+$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/libraries.tcl \
+  constraints/chdec_core.sdc $(FLOW_CORE)/2_pdn.odb
+
+$(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
+	$(call openroad_stage,flow/chdec_core/place.tcl,$(FLOW_CORE)/3_place.log)
+
+$(FLOW_CORE)/4_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+  $(FLOW_CORE)/3_place.odb
+
+$(FLOW_CORE)/4_global_route.odb: $(FLOW_CORE)/4_global_route.key
+	$(call openroad_stage,flow/chdec_core/global_route.tcl,$(FLOW_CORE)/4_global_route.log)
+
+# PARTITION CHECKS
+# The placed design must have every endpoint constrained, legal macros and every supply pin on the grid.
+# Any STA warning while the SDC is read means a constraint that names nothing.
+$(FLOW_CORE)/3_place.check: $(FLOW_CORE)/3_place.odb flow/check_place.tcl flow/libraries.tcl constraints/chdec_core.sdc
+	CHECK_DB=$(FLOW_CORE)/3_place.odb CHECK_SDC=constraints/chdec_core.sdc \
+	  $(OPENROAD_RUN) flow/check_place.tcl > $@.log 2>&1 || { grep -v '^  ' $@.log | tail -40; exit 1; }
+	@if grep '\[WARNING STA-' $@.log; then echo "FAIL: the SDC names objects that the placed design lacks"; exit 1; fi
+	@grep '^CHECK PASS' $@.log
+	@cp $@.log $@
+
+# The floorplan check must pass on the placed partition and fail on a copy with known faults.
+$(FLOW_CORE)/bad_floorplan.odb: $(FLOW_CORE)/3_place.odb tests/cases/floorplan_bad.tcl
+	$(call openroad_stage,tests/cases/floorplan_bad.tcl,$(FLOW_CORE)/bad_floorplan.log)
+
+.PHONY: test-floorplan
+test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
+	FLOORPLAN_DB=$(FLOW_CORE)/3_place.odb $(OPENROAD_RUN) tests/floorplan/check_floorplan.tcl \
+	  > $(FLOW_CORE)/floorplan_check.log 2>&1 || { grep 'PASS\|FAIL\|passed' $(FLOW_CORE)/floorplan_check.log; exit 1; }
+	@grep 'PASS\|FAIL\|passed' $(FLOW_CORE)/floorplan_check.log
+	@if FLOORPLAN_DB=$(FLOW_CORE)/bad_floorplan.odb $(OPENROAD_RUN) tests/floorplan/check_floorplan.tcl \
+	  > $(FLOW_CORE)/floorplan_bad_check.log 2>&1; then echo "FAIL: the floorplan check passed a faulty floorplan"; exit 1; fi
+	@grep -q '^FAIL orientation' $(FLOW_CORE)/floorplan_bad_check.log
+	@grep -q '^FAIL pin_sides' $(FLOW_CORE)/floorplan_bad_check.log
+	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
+
+.PHONY: signoff-early-core
+signoff-early-core: $(FLOW_CORE)/3_place.odb
+	signoff run signoff/chdec_core.toml --early $(FLOW_CORE)/3_place.odb --out build/signoff_early/chdec_core
+
+# PARTITION TARGETS
+.PHONY: flow-core-synth flow-core-floorplan flow-core-pdn flow-core-place flow-core-route flow-core-ci
+flow-core-synth: $(FLOW_CORE)/1_synth.v
+flow-core-floorplan: $(FLOW_CORE)/2_floorplan.odb
+flow-core-pdn: $(FLOW_CORE)/2_pdn.odb
+flow-core-place: $(FLOW_CORE)/3_place.odb
+flow-core-route: $(FLOW_CORE)/4_global_route.odb
+flow-core-ci: $(FLOW_CORE)/3_place.check test-floorplan signoff-early-core
+
+# PARTITION VIEWS FOR THE TOP
+# Placed views, until the routed partition gives its own: LEF with every layer up to TopMetal1 blocked, and
+# one Liberty model a corner.
+$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib: export VIEW_CORNER = slow
+$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib &: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_slow.log)
+
+$(FLOW_CORE)/chdec_core_typical.lib: export VIEW_CORNER = typical
+$(FLOW_CORE)/chdec_core_typical.lib: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_typical.log)
+
+$(FLOW_CORE)/chdec_core_fast.lib: export VIEW_CORNER = fast
+$(FLOW_CORE)/chdec_core_fast.lib: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_fast.log)
+
+# TOP SYNTHESIS
+# The partition is a black box here, read through its placed views.
+CLUSTER_ORFS := $(FLOW_CLUSTER)/orfs/results/ihp-sg13g2/chdec_cluster/base
+CORE_VIEWS := $(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib $(FLOW_CORE)/chdec_core_typical.lib \
+  $(FLOW_CORE)/chdec_core_fast.lib
+
+$(FLOW_CLUSTER)/1_synth.key: $(wildcard rtl/*.sv) designs/chdec_core.json flow/chdec_cluster/config.mk $(CORE_VIEWS)
+
+$(FLOW_CLUSTER)/1_synth.v $(FLOW_CLUSTER)/1_synth.odb &: $(FLOW_CLUSTER)/1_synth.key
+	rm -rf $(FLOW_CLUSTER)/orfs
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/chdec_cluster/config.mk WORK_HOME=$(CURDIR)/$(FLOW_CLUSTER)/orfs synth \
+	  > $(FLOW_CLUSTER)/1_synth.log 2>&1 || { tail -30 $(FLOW_CLUSTER)/1_synth.log; exit 1; }
+	cp $(CLUSTER_ORFS)/1_2_yosys.v $(FLOW_CLUSTER)/1_synth.v
+	cp $(CLUSTER_ORFS)/1_synth.odb $(FLOW_CLUSTER)/1_synth.odb
+
+# TOP FLOORPLAN, GRID, PLACEMENT
+$(FLOW_CLUSTER)/2_floorplan.key: flow/chdec_cluster/floorplan.tcl flow/libraries.tcl $(FLOW_CLUSTER)/1_synth.v
+
+$(FLOW_CLUSTER)/2_floorplan.odb: $(FLOW_CLUSTER)/2_floorplan.key
+	$(call openroad_stage,flow/chdec_cluster/floorplan.tcl,$(FLOW_CLUSTER)/2_floorplan.log)
+
+$(FLOW_CLUSTER)/2_pdn.key: flow/chdec_cluster/pdn.tcl flow/grid.tcl flow/libraries.tcl $(FLOW_CLUSTER)/2_floorplan.odb
+
+$(FLOW_CLUSTER)/2_pdn.odb: $(FLOW_CLUSTER)/2_pdn.key
+	$(call openroad_stage,flow/chdec_cluster/pdn.tcl,$(FLOW_CLUSTER)/2_pdn.log)
+
+$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  $(FLOW_CLUSTER)/2_pdn.odb
+
+$(FLOW_CLUSTER)/3_place.odb: $(FLOW_CLUSTER)/3_place.key
+	$(call openroad_stage,flow/chdec_cluster/place.tcl,$(FLOW_CLUSTER)/3_place.log)
+
+$(FLOW_CLUSTER)/3_place.check: $(FLOW_CLUSTER)/3_place.odb flow/check_place.tcl flow/libraries.tcl constraints/chdec_cluster.sdc
+	CHECK_DB=$(FLOW_CLUSTER)/3_place.odb CHECK_SDC=constraints/chdec_cluster.sdc \
+	  $(OPENROAD_RUN) flow/check_place.tcl > $@.log 2>&1 || { grep -v '^  ' $@.log | tail -40; exit 1; }
+	@if grep '\[WARNING STA-' $@.log; then echo "FAIL: the SDC names objects that the placed design lacks"; exit 1; fi
+	@grep '^CHECK PASS' $@.log
+	@cp $@.log $@
+
+.PHONY: signoff-early-cluster
+signoff-early-cluster: $(FLOW_CLUSTER)/1_synth.v $(CORE_VIEWS)
+	signoff run signoff/chdec_cluster.toml --early $(FLOW_CLUSTER)/1_synth.v --out build/signoff_early/chdec_cluster
+
+# TOP TARGETS
+.PHONY: flow-cluster-synth flow-cluster-floorplan flow-cluster-pdn flow-cluster-place
+flow-cluster-synth: $(FLOW_CLUSTER)/1_synth.v
+flow-cluster-floorplan: $(FLOW_CLUSTER)/2_floorplan.odb
+flow-cluster-pdn: $(FLOW_CLUSTER)/2_pdn.odb
+flow-cluster-place: $(FLOW_CLUSTER)/3_place.check

@@ -1,0 +1,55 @@
+include = "signoff/chdec_core.limits.toml"
+design = "designs/chdec_core.json"
+
+[files]
+synth = "build/flow/chdec_core/1_synth.v"
+odb = "build/flow/chdec_core/6_final.odb"
+gds = "build/flow/chdec_core/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/chdec_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chdec_core.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chdec_core.sdc"]
+
+# SRAMS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# PORT BUDGETS
+# Every partition port meets a register, so the top gets 6.0 ns of each 10 ns cycle and half of a shift cycle.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "muxed-D flops replace the RTL's flops before the grid, and the chains are stitched by location after global placement"
