@@ -89,6 +89,7 @@
   "spec": "doc/plan.rst",
   "model": "model/chdec_model.py",
   "macros": [
+    "chdec_core",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
