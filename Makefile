@@ -29,7 +29,7 @@ bench:
 	done
 
 mutants:
-	signoff run signoff/chdec_cluster.toml -j $(THREADS) --only coverage,mutants --out build/signoff_mutants/chdec_cluster
+	signoff run signoff/chdec_cluster.toml -j 8 --only coverage,mutants --out build/signoff_mutants/chdec_cluster
 
 include flow/flow.mk
 include tests/checks.mk

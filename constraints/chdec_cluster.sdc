@@ -77,8 +77,8 @@ if {$mode eq "mbist"} {
   if {[llength $bist_en_reg] != 1} {
     error "the partitions' bist_en comes from [llength $bist_en_reg] cells past its buffers, expected the MBIST enable register"
   }
-  # The MBIST enable register holds 1 for the whole run, so the collars' paths are timed and the decoder's
-  # MBIST muxes are not.
+  # The MBIST enable register holds 1 for the whole of an MBIST run, which keeps the collars, the clock
+  # gates and the wrappers' port selects in their MBIST state.
   set_case_analysis 1 [get_pins -of_objects $bist_en_reg -filter "name == Q"]
 }
 
@@ -132,7 +132,8 @@ set_output_delay {*}$tck_outside -max $scan_budget [get_ports scan_out[20]]
 set_output_delay {*}$tck_outside -min 0.0 [get_ports scan_out[20]]
 
 # RESETS
-# rst_n and trst_n are asserted asynchronously and released through reset synchronisers, so each takes a
-# bound of one clk period instead of a budget, and no hold check.
+# Both resets are asserted asynchronously: rst_n is released through the reset synchroniser, and trst_n clears
+# the TAP directly with tck stopped. Each takes a bound of one clk period instead of a budget, and no hold
+# check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

@@ -32,7 +32,7 @@ if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-  # Scan shift holds the clock gates open and bypasses the reset synchroniser.
+  # Scan shift holds the clock gates open.
   set_case_analysis 1 [get_ports test_mode]
   # Every flop takes its scan input during shift.
   set_case_analysis 1 [get_ports scan_en]
@@ -62,8 +62,8 @@ if {$mode eq "mbist"} {
   if {[llength $bist_en_reg] != 1} {
     error "bist_en reaches [llength $bist_en_reg] cells past its buffers, expected its one input register"
   }
-  # The MBIST enable register holds 1 for the whole run, so the collars' paths are timed and the decoder's
-  # MBIST muxes are not.
+  # The MBIST enable register holds 1 for the whole of an MBIST run, which keeps the collars, the clock
+  # gates and the wrappers' port selects in their MBIST state.
   set_case_analysis 1 [get_pins -of_objects $bist_en_reg -filter "name == Q"]
 }
 

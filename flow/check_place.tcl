@@ -1,9 +1,7 @@
-# PLACED DESIGN CHECK
-# Reads a placed database and stops with an error on an unconstrained endpoint, an illegal macro or an
-# unconnected supply. Constraints that match nothing show as STA warnings in the log, which flow.mk rejects.
 set_thread_count 4
 read_db $::env(CHECK_DB)
 source flow/libraries.tcl
+# A constraint that matches nothing shows only as an STA warning in the log, which flow.mk rejects.
 read_sdc $::env(CHECK_SDC)
 set block [ord::get_db_block]
 set failures {}

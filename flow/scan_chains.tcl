@@ -1,8 +1,4 @@
-# SCAN CHAINS
-# Stitches every muxed-D flop into the chains from scan_in[i] to scan_out[i] by location. The flops are cut
-# into one vertical stripe a chain, west to east, with equal counts. A chain runs north through the west half
-# of its stripe and back south through the east half, so that both ends lie near the scan pins on the south
-# edge. Each scan_out[i] port moves onto the net of its chain's last flop.
+# SCAN FLOPS
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -17,6 +13,9 @@ if {$chains == 0 || [llength $flops] == 0} {
   error "scan chains: [llength $flops] scan flops and $chains scan_in ports"
 }
 
+# CHAINS BY LOCATION
+# One vertical stripe a chain, west to east, with equal counts. A chain runs north through the west half of
+# its stripe and back south through the east half, so that both ends lie near the scan pins on the south edge.
 set flops [lsort -integer -index 0 $flops]
 set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -71,8 +71,13 @@ the supply pins itself, on the Metal5 straps' ends in a 200 um band round the he
      - none, then 13 and 1
      - 13 and 11, all Metal5, both side edges
 
+The wide straps along the side edges had the same kind of trouble: asked for a VDD and VSS pair with
+``-number_of_straps 1``, pdngen placed only VDD on the west edge (19 to 49 um) and only VSS on the east.
+The script now draws all four 30 um straps itself (VDD outermost, 1 to 31 um and 34 to 64 um from each edge)
+and limits the 4 um TopMetal1 straps to the space between the two 64 um edge bands.
+
 Not yet checked: static IR drop and current density, which need the workload's power. The 4 um straps at a
 37.8 um pitch are a first size, to be set from the peak-load power.
 
-.. image:: core_place_fenced.png
+.. image:: core_place.png
    :width: 480

@@ -66,35 +66,6 @@ foreach name [array names memory] {
   $memory($name) setPlacementStatus FIRM
 }
 
-# PIN-ROW FENCES
-# The channel under each a priori memory holds that memory's wrapper, its MBIST collar and the registers
-# of its apm_ ports, and nothing else. The SRAMs block Metal2 to Metal4, so a cell in the channel whose
-# nets lead north must route through the pin window; any other cell there would only add such nets.
-foreach name {u_ap_even_ram u_ap_odd_ram} collar {u_ap_even_collar u_ap_odd_collar} ports {apm_even_* apm_odd_*} {
-  set box [$memory($name) getBBox]
-  set fence [odb::dbRegion_create $block $name]
-  $fence setRegionType EXCLUSIVE
-  odb::dbBox_create $fence [$box xMin] 0 [$box xMax] [expr {[$box yMin] - round(5 * $dbu)}]
-  set group [odb::dbGroup_create $fence $name]
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    if {[string match $name/* [$inst getName]] || [string match $collar/* [$inst getName]]} {
-      dict set members [$inst getName] $inst
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    if {![string match $ports [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      dict set members [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-  dict for {member inst} $members {
-    $group addInst $inst
-  }
-  puts "$name channel holds [dict size $members] cells"
-}
-
 # ROWS
 # A 5 um keep-out round every SRAM holds cells off their pins and supply straps.
 cut_rows -halo_width_x 5 -halo_width_y 5

@@ -15,22 +15,38 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS AND TOPMETAL1 STRAPS
-# Metal1 rails under the rows and TopMetal1 straps north to south, with wide TopMetal1 straps along both side
-# edges that carry the pins' current up and down the partition.
+# Metal1 rails under the rows and 4 um TopMetal1 straps north to south, clear of the 64 um edge bands.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 70.0
-add_pdn_stripe -grid core -layer TopMetal1 -width 30.0 -spacing 3.0 -pitch 100.0 -offset 1.0 -number_of_straps 1
-add_pdn_stripe -grid core -layer TopMetal1 -width 30.0 -spacing 3.0 -pitch 100.0 \
-  -offset [expr {$die_width - 64.0}] -number_of_straps 1 -starts_with GROUND
+set strap_pairs [expr {int(($die_width - 64.0 - 14.0 - 70.0) / 75.6) + 1}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 70.0 \
+  -number_of_straps $strap_pairs
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen -dont_add_pins
+
+# EDGE STRAPS
+# A 30 um TopMetal1 strap a rail along each side edge, VDD outermost, carries the pins' current up and down
+# the partition. They are drawn here because pdngen places only one strap of a pair at an edge.
+set dbu [$block getDbUnitsPerMicron]
+set die_right [[$block getDieArea] xMax]
+set die_top [[$block getDieArea] yMax]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach net {VDD VSS} inner {1 34} {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set near [expr {round($inner * $dbu)}]
+  set far [expr {round(($inner + 30) * $dbu)}]
+  odb::dbSBox_create $swire $topmetal1 $near 0 $far $die_top STRIPE
+  odb::dbSBox_create $swire $topmetal1 [expr {$die_right - $far}] 0 [expr {$die_right - $near}] $die_top STRIPE
+}
 
 # METAL5 STRAPS
 # 4 um straps, a pair every ten rows, across the SRAMs too.
 source flow/grid.tcl
 draw_metal5_straps 4.0 10 0.0 $die_width 0.0 $die_height
 
+# JOINS
+# Vias from the Metal5 straps down to the SRAMs' VDD!, VDDARRAY! and VSS! pins on Metal4 and up to the
+# TopMetal1 straps.
 pdngen -reset
 define_pdn_grid -name straps -existing
 add_pdn_connect -grid straps -layers {Metal4 Metal5}
@@ -41,10 +57,8 @@ pdngen -dont_add_pins
 # The top reaches the partition only in a band 200 um high round the height of its supply taps, the middle of
 # the cluster, which lies 42.5 um below the middle of the partition. The Metal5 straps' ends in that band on
 # both side edges are the supply pins.
-set dbu [$block getDbUnitsPerMicron]
 set band_centre [expr {round(($die_height / 2 - 42.5) * $dbu)}]
 set band_half [expr {100 * $dbu}]
-set die_right [[$block getDieArea] xMax]
 set pin_length [expr {2 * $dbu}]
 foreach net {VDD VSS} kind {POWER GROUND} {
   set supply [$block findNet $net]

@@ -17,36 +17,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 
-# FENCE MEMBERS
-# Repair buffers join no group. Each one that repair left inside a pin-row fence, in the keep-out above it,
-# or over the lower half of its SRAM joins that fence's group before legalisation: outside the group the
-# nearest legal row lies beyond the SRAM, too far for the legaliser.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} continue
-  set joined 0
-  foreach box [$region getBoundaries] {
-    set reach [$box yMax]
-    foreach macro [$block getInsts] {
-      set footprint [$macro getBBox]
-      if {[[$macro getMaster] isBlock] && [$footprint xMin] <= [$box xMin] && [$footprint xMax] >= [$box xMax]
-          && [$footprint yMin] >= [$box yMax]} {
-        set reach [expr {([$footprint yMin] + [$footprint yMax]) / 2}]
-      }
-    }
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < $reach} {
-        $group addInst $inst
-        incr joined
-      }
-    }
-  }
-  puts "[$group getName] takes $joined repair cells"
-}
-
 # LEGALISATION
 detailed_placement
 optimize_mirroring

@@ -1,7 +1,7 @@
-# FAULTS FOR THE FLOORPLAN CHECK
-# A copy of the placed partition with FM1 turned to R0 and one neighbour pin on the north edge. The floorplan
-# check must fail on it.
 read_db build/flow/chdec_core/3_place.odb
+
+# FAULTS
+# FM1 turned to R0 and one neighbour pin moved to the north edge; the floorplan check must fail on this copy.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match u_fm1_ram/* [$inst getName]]} {
