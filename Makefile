@@ -8,7 +8,7 @@ PYTHON ?= python3
 THREADS ?= 4
 LEVELS := chdec_core chdec_cluster
 
-.PHONY: all test signoff model-test vectors bench mutants lock
+.PHONY: all test signoff model-test vectors bench mutants lock mbist-netlist
 
 all: signoff
 
@@ -30,6 +30,10 @@ bench:
 
 mutants:
 	signoff run signoff/chdec_cluster.toml -j 8 --only coverage,mutants --out build/signoff_mutants/chdec_cluster
+
+# MBIST, ON RTL UNTIL MBIST_NETLIST NAMES THE FINAL NETLISTS
+mbist-netlist:
+	bash tests/mbist/run_mbist.sh $(MBIST_NETLIST)
 
 include flow/flow.mk
 include tests/checks.mk

@@ -73,8 +73,8 @@ their plusargs (``signoff run signoff/chdec_cluster.toml --only bench``).
        addresses 64 and up.
      - serious
      - Port A, then port B; collars skip addresses beyond their depth.
-     - MBIST simulation of the final netlist with a port-B-only fault and a top-address FM fault
-       (``make mbist-netlist``)
+     - MBIST simulation with a port-B-only fault and a top-address FM fault (``make mbist-netlist``), on the
+       RTL so far and on the final netlist once it exists
    * - 11
      - MBIST entered in mid-traffic freezes the decoder and resumes on cleared memories; ``rst_n`` cannot
        leave MBIST.

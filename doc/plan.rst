@@ -287,9 +287,12 @@ Back to back at K = 6144 and three iterations:
 
 At W = 48 a half-iteration takes 832 cycles and the block 6530, still below the 7,000 of the requirement.
 
-We set W = 24. The first synthesis of the partition gave 27,758 cells at W = 32, of which the window buffer
+We set W = 24. The first synthesis of the partition (the core's unit synthesis in Yosys) gave 27,758 cells at W = 32, of which the window buffer
 took 3,853, and every W in the allowed range leaves the partition above its planned 18,000 cells. The
-smallest window comes nearest, at about 26,800 cells. The
+smallest window comes nearest, at about 26,800 cells.
+
+The bench's workload run measures 6,423 cycles a block at W = 24 (``test=workload``, runs/runs.rst). The
+difference from the count above is the write pipeline at the top and the loader's few cycles a block. The
 LLR memory is loaded only between blocks, so load and decoding do not overlap. Early stopping costs no cycles
 because the check reads the decisions with the a priori values.
 

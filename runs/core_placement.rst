@@ -83,7 +83,7 @@ adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5.
      - +0.02
      - 0.00
      - -0.65
-     - see below
+     - 3,299
      - 699,700
 
 A: the 40 um strips beside the a priori SRAMs held cells stranded from the rest of the logic, and the
@@ -138,6 +138,10 @@ Next fix: place the units along the data flow, which the netlist gives. Forward 
 both recursions by some 35 nets each; the boundary unit has 128 pins on each side edge. Region guides that
 keep each pair on one side of the FM pair, and the crossings to the FM memories on their pin sides, are the
 next run. The a priori channels need only the wrappers' registers, which placement already puts there.
+
+H, the current state, routes globally much as E did: 3,299 overflows (Metal4 1,381, Metal5 971), 52.8%
+usage, 4.39 m of wire, and a worst slack of -4.03 ns (TNS -600 ns) on global-route parasitics. Placement
+alone passes every check, so CI stays green while the congestion is the open work.
 
 Not checked: detailed routing, clock tree, hold repair.
 

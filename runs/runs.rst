@@ -1,0 +1,111 @@
+====
+Runs
+====
+
+One row a run that decided something. Figures are at the slow corner with ideal clocks, 5% derates and
+300 ps setup uncertainty; hold is before any hold repair. The records beside this table give the tool's
+lines, the cause and the fix. Top-level figures rest on the partition's placed views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 8 8 8 10 8 14
+
+   * - level, run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - util.
+     - cell area (um2)
+   * - core A
+     - placement
+     - -0.02
+     - -0.58
+     - -0.63
+     - not run
+     - not run
+     - 54.1%
+     - 749,100
+   * - core B
+     - global route
+     - +0.31
+     - 0.00
+     - -0.68
+     - 1,742
+     - not run
+     - 52.0%
+     - 748,800
+   * - core D
+     - placement
+     - -0.01
+     - -0.15
+     - -0.65
+     - not run
+     - not run
+     - 52.0%
+     - 700,300
+   * - core E
+     - global route
+     - -0.25 (-7.56 routed)
+     - -2.49
+     - -0.67
+     - 3,296
+     - not run
+     - 52.0%
+     - 700,500
+   * - core F
+     - global route
+     - -0.27
+     - -8.82
+     - -0.63
+     - 28,392
+     - not run
+     - 55.7%
+     - 750,100
+   * - core H
+     - placement
+     - +0.02
+     - 0.00
+     - -0.65
+     - not run
+     - not run
+     - 51.9%
+     - 699,700
+   * - top, without partition views
+     - placement
+     - -0.44
+     - -268
+     - +0.04
+     - not run
+     - not run
+     - 
+     - 255,500
+   * - top, views, test ports at shift period
+     - placement
+     - +1.12
+     - 0.00
+     - +0.03
+     - not run
+     - not run
+     - 
+     - 249,900
+
+Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
+``cluster_place_first.rst`` (top floorplan and placement).
+
+The partition's cell counts at synthesis, which set ``WINDOW``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - WINDOW
+     - cells
+   * - unit synthesis of the core (Yosys, slow library)
+     - 32
+     - 27,758, window buffer 3,853
+   * - ORFS synthesis (ABC_AREA, hierarchical), commit a52e652
+     - 24
+     - 41,508
