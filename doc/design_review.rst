@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and got only the
 requirements and the plan. Each finding below came with a failing case. The plan was then fixed, and the
-last column names the bench run, flow run or check that shows the fix holding. Bench runs are named by
+last column names the bench run, flow run or check that shows the fix holding. Rows 18 to 22 come from a
+second reading of the plan and were settled in the specification in the same way. Bench runs are named by
 their plusargs (``signoff run signoff/chdec_cluster.toml --only bench``).
 
 .. list-table::
@@ -116,3 +117,44 @@ their plusargs (``signoff run signoff/chdec_cluster.toml --only bench``).
      - minor
      - Each partition chain ends in a top-level flop beside the west pins.
      - flat timing in ``func`` and ``shift``
+   * - 18
+     - A tail-biting Viterbi traceback from the best final state leaves the last bits almost unchecked. The
+       all-zero rate 1/3 codeword with every LLR at +8 and the last step's three at -1 decodes with its last
+       bit 1.
+     - serious
+     - The survivors of pass 2 are traced twice: the first trace finds the state at step 0, and the second
+       starts from it at step L and writes the decisions.
+     - model tests of that block and against a scalar reference; bench ``test=viterbi``, the same block at
+       L = 40 with the other Viterbi blocks
+   * - 19
+     - An iteration cap of 0, if accepted, runs no half-iteration, so a K = 6144 CRC-24B block after another
+       of the same K and polynomial would send the earlier block's bits with a passing CRC. With caps above
+       3 the CRC check must also be armed in the later natural half-iterations.
+     - serious
+     - Caps of 0 and above 8 are rejected with code 3. Early stopping checks every natural half-iteration
+       from the third up to 2 x cap - 1.
+     - model tests of every cap value and of the checked half-iterations; bench ``test=early_stop``, a
+       K = 6144 CRC-24B block, the same with caps 0 and 9, then blocks passing first at half-iteration 11
+       (cap 8) and 7 (cap 4)
+   * - 20
+     - An MBIST start that passes its idle test in the cycle a configuration beat is accepted runs with the
+       beat in the loader, and the decoder's clear on exit loses the block.
+     - serious
+     - A start holds ``s_axis_tready`` low before it tests for idle, and a block is held from the cycle its
+       configuration beat is accepted, so that start is busy and the block is decoded.
+     - bench ``test=mbist``, a start against a configuration beat offered one ``clk`` cycle later in each trial,
+       until the start runs with the beat waiting
+   * - 21
+     - The rise, fall and block of ``ctl_done`` and ``ctl_error`` were not defined, so two failing blocks
+       could show as one event.
+     - minor
+     - ``ctl_done`` is high exactly in the cycle after each status word, ``ctl_error`` only with it.
+       Consecutive status words give consecutive high cycles, which the controller counts.
+     - bench, every run: cycle-by-cycle flag check and a count of flag cycles against status words;
+       ``test=early_stop``, four failing blocks back to back
+   * - 22
+     - With the 20 ns output budget counted from the falling edge, ``tdo`` may arrive at the rising edge that
+       samples it, leaving the IEEE 1149.1 receiver nothing.
+     - minor
+     - The 20 ns entry stays, and ``tdo`` must follow the falling edge of ``tck`` at its port within 10 ns.
+     - our own timing script, ``tck`` falling edge to ``tdo`` in every mode

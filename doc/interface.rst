@@ -73,11 +73,11 @@ All ports are synchronous to ``clk`` except the TAP pins, which belong to ``tck`
    * - ``ctl_done``
      - out
      - clk
-     - one-cycle pulse after each status word that leaves
+     - high for one cycle after each status word that leaves
    * - ``ctl_error``
      - out
      - clk
-     - one-cycle pulse after each status word that reports an error
+     - high with ``ctl_done`` when that status word reports an error
    * - ``tck``
      - in
      -
@@ -89,7 +89,8 @@ All ports are synchronous to ``clk`` except the TAP pins, which belong to ``tck`
    * - ``tdo``
      - out
      - tck
-     - TAP data out, changes on the falling edge, driven low outside Shift-IR and Shift-DR
+     - TAP data out, changes on the falling edge and within 10 ns of it at the ports, driven low outside
+       Shift-IR and Shift-DR
    * - ``trst_n``
      - in
      - async
@@ -170,6 +171,9 @@ The cluster checks the beat and rejects the block, with the error code given, wh
 - Viterbi L lies outside 16 to 128 (code 2);
 - turbo f1 is even or not below K, f2 is odd or not below K, the iteration cap is 0 or above 8, or F is not
   below K (code 3).
+
+A cap of 0 is rejected because it would run no half-iteration, and the decisions of the block before, with
+their passing CRC, would go out under the new tag.
 
 Where a beat breaks several rules, the lowest code is reported. Fields that a mode does not use are not
 checked. The QPP pair itself is not checked against the standard's table.
@@ -304,9 +308,12 @@ The status word has ``m_axis_tuser`` and ``m_axis_tlast`` high.
 
 For a rejected block only tag, error, code and mode are set.
 
-``ctl_done`` pulses for one cycle in the cycle after the status word passes, and ``ctl_error`` with it when
-bit 8 of the word is set. The flags come from registers, because the controller's 5.5 ns budget and the
-MAC's 4.5 ns on ``m_axis_tready`` leave no time for a path between them.
+``ctl_done`` is high in the cycle after a status word passes and low in every other cycle. ``ctl_error`` is
+high in that same cycle when bit 8 of the word is set, and never without ``ctl_done``. Each block's status
+word gives its own cycle, so two failing blocks give two cycles with both flags high. Status words that
+pass in consecutive cycles hold ``ctl_done`` high for as many cycles, so the controller counts the cycles in
+which ``ctl_done`` is high, not its rising edges. The flags come from registers, because the controller's
+5.5 ns budget and the MAC's 4.5 ns on ``m_axis_tready`` leave no time for a path between them.
 
 Decoding
 ========
@@ -314,13 +321,15 @@ Decoding
 Turbo blocks run the LTE turbo code (3GPP TS 36.212, section 5.1.3.2) with the QPP interleaver of the given
 f1 and f2. The decoder runs half-iterations in pairs, natural order then interleaved order, up to the cap.
 With early stopping on, the decisions of the previous interleaved half-iteration are checked against the
-CRC-24 during every natural half-iteration from the third on. A pass ends the block after that
+CRC-24 during every natural half-iteration from the third up to the last one that the cap allows
+(2 x cap - 1). A pass ends the block after that
 half-iteration, and those decisions are sent. Without a pass the decisions of the last half-iteration are
 sent. Early stopping costs no cycles.
 
 Viterbi blocks run the constraint-length 7 code of 3GPP TS 36.212, section 5.1.3.1, with generators 133, 171
 and 165 (octal). Rate 1/2 blocks use the first two generators, start in state 0 and end in state 0 after six
-tail steps of zero input. Tail-biting blocks run two passes over the block and keep the second.
+tail steps of zero input. Tail-biting blocks run two passes over the block, keep the second and trace it
+back twice, the second time from the state in which the first trace ended (the plan, Viterbi).
 
 Viterbi blocks go to the cores in turn and may decode side by side. The turn passes to the next core with
 every Viterbi configuration that passes its checks, whether or not its framing later fails, and goes back to
@@ -353,6 +362,11 @@ The order of requests that meet on one resource is fixed as follows. Each rule i
    * - MBIST against traffic
      - MBIST starts only when no block is held and the output has drained, else MBIST_STATUS shows busy and
        nothing starts; while it runs, ``s_axis_tready`` and ``m_axis_tvalid`` are low
+   * - MBIST start against a configuration beat
+     - a start first holds ``s_axis_tready`` low and only then tests for idle. A block is held from the cycle
+       its configuration beat is accepted, so a beat accepted in the cycle the start arrives makes the start
+       busy, the block is decoded as usual and ``s_axis_tready`` rises again. A beat offered once
+       ``s_axis_tready`` is low waits until the run ends. No block is lost either way
 
 Throughput
 ==========

@@ -37,8 +37,8 @@ beta(k, s) = max over s' of g(k, s, s') + beta(k+1, s'). The hardware takes two 
 (radix 4) and normalises to state 0 after each pair. Because normalising subtracts one value from every
 state, the differences are the same as in exact arithmetic.
 
-With |Ls| <= 16, |La| <= 31 and |Lp| <= 16, every state is reached from every other within three steps, so
-a difference is at most 3 (47 + 16) = 189 in magnitude. Nine bits hold it with no saturation. The model
+With Ls, La and Lp at most 16, 31 and 16 in magnitude, every state is reached from every other within
+three steps, so a difference is at most 3 (47 + 16) = 189 in magnitude. Nine bits hold it with no saturation. The model
 checks this bound on every metric it forms.
 
 Three start values are used:
@@ -91,7 +91,9 @@ Half-iterations
 ---------------
 
 Half-iteration h = 1, 2, ... runs the natural order when h is odd and the interleaved order when h is even,
-up to twice the iteration cap.
+up to twice the iteration cap. The cap is 1 to 8. A cap of 0 would run no half-iteration and leave the
+previous block's decisions in the a priori memories, so the configuration check rejects it with those
+above 8.
 
 - Natural: local step k of core c uses Ls and Lp (parity 1) of position p = cS + k and La = the extrinsic
   stored for p. The first half-iteration of a block uses La = 0. It stores the extrinsic and Ls for p.
@@ -99,7 +101,8 @@ up to twice the iteration cap.
   position pi(cS + k), where pi(x) = (f1 x + f2 x^2) mod K. It stores the extrinsic and the hard decision for
   pi(cS + k).
 - Early stopping, when enabled, checks at each natural half-iteration h >= 3 the stored hard decisions of all
-  K positions in natural order, that is those of half-iteration h - 1. The block passes when the CRC-24
+  K positions in natural order, that is those of half-iteration h - 1. Every natural half-iteration up to
+  the cap is checked, so a cap of 8 checks at h = 3, 5, ..., 15. The block passes when the CRC-24
   remainder of the K bits (first bit first, register starting at zero) is zero. It then ends after
   half-iteration h, with the decisions of h - 1.
 - Otherwise the block ends after the last half-iteration, with its decisions.
@@ -119,10 +122,17 @@ next state is floor(r / 2). The branch metric is the sum over the code's outputs
   (2n mod 64) and (2n mod 64) + 1. The decision bit is 1 when the second is strictly larger.
 - Terminated rate 1/2: start in known state 0 (0 for state 0, -160 for the others), run L steps, and trace
   back from state 0. The first L - 6 decisions are the output.
-- Tail-biting rate 1/3: pass 1 starts from all zero, pass 2 from pass 1's final metrics, and the traceback
-  starts from the state with the largest metric after pass 2 (the lowest index on a tie). All L decisions
-  are the output.
+- Tail-biting rate 1/3: pass 1 starts from all zero and pass 2 from pass 1's final metrics. The survivors
+  of pass 2 are traced twice. The first trace starts from the state with the largest metric after pass 2
+  (the lowest index on a tie), writes nothing and only finds the state at step 0. Because a tail-biting
+  path starts and ends in the same state, the second trace starts at step L from that state and writes
+  all L decisions, which are the output.
 - The traceback's bit for step k is the most recent input bit of the state at step k + 1.
+
+A single trace from the best final state leaves the last bits almost unprotected. In the all-zero rate 1/3
+codeword with every LLR at +8 except the last step's three at -1, the state whose last bit is 1 shares its
+predecessor with state 0 and differs only in that step's three code bits, so it ends 3 ahead and the last
+bit comes out 1. The second trace starts in state 0 and returns all zeros.
 
 Path metric differences stay below 512 in magnitude (six steps of at most 48, or the 160 of the start plus
 six of 32), so the hardware keeps them in 11-bit modular arithmetic and compares by the sign of the
@@ -326,6 +336,11 @@ Clocks, modes and resets
 ``clk`` and ``tck`` are asynchronous. Start and clear cross from ``tck`` to ``clk`` and the status back through
 two-flop synchronisers, and every path between them is bounded to one ``clk`` period. Uncertainty is 300 ps
 for setup and 50 ps for hold on both clocks, with 5% derates early and late.
+
+``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires. Its 20 ns output budget counts
+against that edge. In addition, ``tdo`` must follow the falling edge of ``tck`` at its port within 10 ns at
+the slow corner, so that at least 10 ns remain for the receiver before the rising edge that samples it.
+Our own timing script checks this limit in every mode.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchroniser, which scan bypasses.
 ``trst_n`` resets the TAP alone. Clock gates (sg13g2_slgcp_1, test enable from ``test_mode``) stop the Viterbi

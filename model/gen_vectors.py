@@ -9,7 +9,7 @@ import channel
 import chdec_model
 import hexfile
 from stream import (MODE_UNDEFINED, VITERBI_TAIL_BITING, VITERBI_TERMINATED, Beat, Config,
-                    unpack_status)
+                    pack_llr_beats, unpack_status)
 
 SEED = 36212
 VITERBI_EBN0 = 3.0
@@ -72,6 +72,13 @@ class Scenario:
             config.filler = int(self.rng.integers(0, 64))
             config.spare = int(self.rng.integers(0, 8))
         return self.add(channel.viterbi_block(config, ebn0, self.rng, junk))
+
+    def viterbi_llr(self, mode, llr, tag=None, **fields):
+        """A Viterbi block of given LLRs, shape (3, L)."""
+        config = Config(mode=mode, length=llr.shape[1], tag=self.tag(tag), **fields)
+        beats = [Beat(config.pack(), user=1)] + [Beat(word) for word in pack_llr_beats(*llr)]
+        beats[-1].last = 1
+        self.beats += beats
 
     def config_only(self, config, data_beats=2, last_on_config=False):
         """A configuration beat and some LLR beats, for blocks that are rejected."""
@@ -145,6 +152,12 @@ def viterbi(s):
                          (VITERBI_TERMINATED, 128)):
         s.viterbi(mode, length, ebn0=-3.0)
 
+    # All-zero codeword whose last step alone leans to 1. A traceback from the best final state
+    # decodes the last bit as 1.
+    llr = np.full((3, 40), 8, dtype=np.int64)
+    llr[:, -1] = -1
+    s.viterbi_llr(VITERBI_TAIL_BITING, llr)
+
 
 def mixed(s):
     s.turbo(6144, iterations=1)
@@ -204,6 +217,40 @@ def malformed(s):
     s.stray(2)
 
 
+def iteration_cap(s):
+    def decodes(record):
+        return record.error == 0 and record.crc_ok
+
+    def stops_at(half_iteration):
+        return lambda record: record.stopped and record.half_iterations == half_iteration and record.crc_ok
+
+    def stops_late(record):
+        return record.stopped and record.half_iterations >= 11 and record.crc_ok
+
+    # A decodes. B, same K and polynomial with cap 0, is rejected and must not send A's bits.
+    tag = s.next_tag
+    s.search(lambda: channel.turbo_block(s.turbo_config(6144, tag=tag, iterations=2, crc_b=1), 1.5,
+                                         s.rng), decodes)
+    s.turbo(6144, iterations=0, crc_b=1)
+
+    # failing blocks back to back, the last two without LLR beats
+    s.turbo(6144, iterations=9, crc_b=1)
+    s.config_only(Config(mode=MODE_UNDEFINED, length=40), data_beats=0)
+    s.config_only(channel.turbo_config(40, iterations=0, crc_b=1), data_beats=0)
+
+    # first CRC pass in a late natural half-iteration
+    tag = s.next_tag
+    s.search(lambda: channel.turbo_block(s.turbo_config(1024, tag=tag, iterations=8, early_stop=1, crc_b=1),
+                                         0.7, s.rng), stops_late)
+    tag = s.next_tag
+    s.search(lambda: channel.turbo_block(s.turbo_config(512, tag=tag, iterations=4, early_stop=1), 0.8,
+                                         s.rng), stops_at(7))
+
+
+def mbist_race(s):
+    s.turbo(40, iterations=1)
+
+
 def mbist_noise(s):
     s.turbo(512, noise=True, iterations=2, early_stop=1)
 
@@ -221,6 +268,8 @@ SCENARIOS = {
     "viterbi": viterbi,
     "mixed": mixed,
     "malformed": malformed,
+    "iteration_cap": iteration_cap,
+    "mbist_race": mbist_race,
     "mbist_noise": mbist_noise,
     "reset_after": reset_after,
 }

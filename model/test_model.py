@@ -14,7 +14,7 @@ import qpp
 import trellis
 import viterbi_decoder
 from stream import (MODE_UNDEFINED, TURBO, VITERBI_TAIL_BITING, VITERBI_TERMINATED, Beat, Config,
-                    pack_bits, unpack_llr_beats, unpack_status, unpack_tail)
+                    pack_bits, pack_llr_beats, unpack_llr_beats, unpack_status, unpack_tail)
 
 WINDOW = chdec_model.package_window()
 
@@ -387,6 +387,137 @@ def test_viterbi_terminated_is_maximum_likelihood():
         best = np.max(metric)
         chosen = int(np.sum(bits << np.arange(data_bits - 1, -1, -1)))
         assert metric[chosen] == best
+
+
+def reference_tail_biting(llr):
+    """Scalar tail-biting Viterbi: two passes, a first trace to step 0, a second trace that writes."""
+    steps = llr.shape[1]
+
+    def code_bit(register, generator):
+        return bin(register & generator).count("1") & 1
+
+    metric = [0] * 64
+    for _ in range(2):
+        survivors = []
+        for k in range(steps):
+            new = [0] * 64
+            chosen = [0] * 64
+            for n in range(64):
+                values = []
+                for low in (0, 1):
+                    register = 64 * (n >> 5) + (2 * n) % 64 + low
+                    gain = sum(int(llr[i, k]) for i in range(3)
+                               if code_bit(register, encoders.GENERATORS[i]) == 0)
+                    values.append(metric[(2 * n) % 64 + low] + gain)
+                chosen[n] = int(values[1] > values[0])
+                new[n] = max(values)
+            survivors.append(chosen)
+            metric = new
+
+    def trace(state):
+        bits = [0] * steps
+        for k in range(steps - 1, -1, -1):
+            bits[k] = state >> 5
+            state = (2 * state) % 64 + survivors[k][state]
+        return bits, state
+
+    _, start = trace(metric.index(max(metric)))
+    bits, _ = trace(start)
+    return np.array(bits)
+
+
+@pytest.mark.parametrize("length", [16, 40, 128])
+def test_viterbi_tail_biting_last_step_leaning_to_one(length):
+    # all-zero codeword, every LLR +8 except the last step's three at -1
+    llr = np.full((3, length), 8, dtype=np.int64)
+    llr[:, -1] = -1
+    assert not viterbi_decoder.decode(llr, True).any()
+
+    # a traceback from the best final state gets the last bit wrong, so the case tells the rules apart
+    metric = np.zeros(viterbi_decoder.STATES, dtype=np.int64)
+    bm = viterbi_decoder.branch_metrics(llr)
+    metric, _ = viterbi_decoder.run_pass(metric, bm, "pass 1")
+    metric, decisions = viterbi_decoder.run_pass(metric, bm, "pass 2")
+    bits, _ = viterbi_decoder.traceback(decisions, int(np.argmax(metric)))
+    assert np.flatnonzero(bits).tolist() == [length - 1]
+
+    # the same block through the stream
+    config = Config(mode=VITERBI_TAIL_BITING, length=length, tag=9)
+    beats = [Beat(config.pack(), user=1)] + [Beat(w) for w in pack_llr_beats(*llr)]
+    beats[-1].last = 1
+    cluster, words = run(beats)
+    assert not cluster.blocks[0].bits.any()
+    assert statuses(words)[0]["error"] == 0
+
+
+def test_viterbi_tail_biting_matches_scalar_reference():
+    generator = rng(32)
+    for length in (16, 17, 29, 40):
+        for ebn0 in (None, 0.0, -3.0):
+            config = Config(mode=VITERBI_TAIL_BITING, length=length)
+            block = channel.viterbi_block(config, ebn0, generator)
+            llr = unpack_llr_beats([beat.data for beat in block.beats[1:]], length)
+            assert np.array_equal(viterbi_decoder.decode(llr, True), reference_tail_biting(llr))
+        llr = generator.integers(-16, 16, size=(3, length))
+        assert np.array_equal(viterbi_decoder.decode(llr, True), reference_tail_biting(llr))
+
+
+def test_viterbi_trace_names_both_start_states():
+    llr = np.full((3, 40), 8, dtype=np.int64)
+    llr[:, -1] = -1
+    lines = []
+    viterbi_decoder.decode(llr, True, lines.append)
+    assert [line for line in lines if line.startswith("traceback")] == ["traceback 0 0 32"]
+
+
+# ITERATION CAP AND EARLY STOPPING
+@pytest.mark.parametrize("iterations", range(16))
+def test_iteration_cap_range(iterations):
+    config = channel.turbo_config(40, iterations=iterations)
+    assert chdec_model.check_config(config) == (0 if 1 <= iterations <= 8 else chdec_model.CODE_FIELD)
+
+
+def test_cap_zero_after_good_block_sends_no_data():
+    # Block A decodes; B has the same K and polynomial and cap 0. B gives its status word alone.
+    generator = rng(44)
+    first = channel.turbo_block(channel.turbo_config(512, iterations=2, crc_b=1, tag=1), 3.0, generator)
+    second = channel.turbo_block(channel.turbo_config(512, iterations=0, crc_b=1, tag=2), 3.0, generator)
+    cluster, words = run(first.beats + second.beats)
+    assert cluster.blocks[0].crc_ok and np.array_equal(cluster.blocks[0].bits, first.bits)
+    assert words[-1].user == 1 and words[-2].user == 1
+    assert len(words) == 512 // 32 + 2
+    assert unpack_status(words[-1].data) == {"tag": 2, "error": 1, "code": 3, "crc_ok": 0, "stopped": 0,
+                                             "half_iterations": 0, "mode": TURBO, "core": 0, "zero": 0}
+
+
+@pytest.mark.parametrize("iterations", range(1, 9))
+def test_early_stop_checks_every_natural_half_iteration(iterations):
+    config = channel.turbo_config(40, iterations=iterations, early_stop=1)
+    block = channel.turbo_noise_block(config, rng(50 + iterations))
+    cluster, _ = run(block.beats)
+    record = cluster.blocks[0]
+    assert not record.stopped
+    assert [h for h, _ in record.checks] == list(range(3, 2 * iterations, 2))
+    assert record.half_iterations == 2 * iterations
+
+
+def test_late_pass_matches_scalar_reference():
+    generator = rng(51)
+    for _ in range(40):
+        config = channel.turbo_config(320, iterations=8, early_stop=1, crc_b=1)
+        block = channel.turbo_block(config, 0.8, generator)
+        cluster, _ = run(block.beats)
+        record = cluster.blocks[0]
+        if record.stopped and record.half_iterations >= 7:
+            break
+    else:
+        pytest.fail("no block passed first in a natural half-iteration from 7 on")
+    assert [passed for _, passed in record.checks] == [False] * (len(record.checks) - 1) + [True]
+    data = [beat.data for beat in block.beats[1:]]
+    hd, half_iterations, stopped, _ = reference_turbo(config, unpack_llr_beats(data[:-1], 320),
+                                                      unpack_tail(data[-1]), WINDOW)
+    assert (half_iterations, stopped) == (record.half_iterations, True)
+    assert np.array_equal(record.bits, hd)
 
 
 # FRAMING AND ERROR CODES

@@ -48,7 +48,9 @@ differences m(s) - m(0) for s = 1 to 7.
   block viterbi MODE L .. core c crc_b .. tag ..
   surv c PASS k HEX             survivor word of step k (bit n = decision of state n); tail-biting
                                 blocks print pass 1 and pass 2, the kept one
-  traceback c STATE             traceback start state
+  traceback c STATE BEST        start state of the writing traceback at step L, and the state with
+                                the best final metric (tail-biting: the first trace starts there
+                                and finds STATE at step 0; terminated: both 0)
   dec c k EVEN|ODD ADDR BIT     decision of step k, written to that memory and address
   end N error E [half_iterations H stopped S crc_ok C]
   out TUSER TLAST HEX           output words of the block

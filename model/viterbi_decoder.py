@@ -55,12 +55,13 @@ def run_pass(metric, metrics_by_register, what):
 
 
 def traceback(decisions, state):
+    """Bits of every step from the state at the last step; also the state reached at step 0."""
     steps = decisions.shape[0]
     bits = np.zeros(steps, dtype=np.int64)
     for k in range(steps - 1, -1, -1):
         bits[k] = state >> 5
         state = (2 * state) % STATES + int(decisions[k, state])
-    return bits
+    return bits, state
 
 
 def survivor_word(decisions):
@@ -81,8 +82,13 @@ def decode(llr, tail_biting, trace=None, core=0):
         metric, first_pass = run_pass(metric, bm, "tail-biting pass 1")
         metric, decisions = run_pass(metric, bm, "tail-biting pass 2")
         passes = [first_pass, decisions]
-        start = int(np.argmax(metric))
-        bits = traceback(decisions, start)
+
+        # The best final state alone leaves the last steps almost unchecked. A tail-biting path
+        # ends where it starts, so a first trace finds the state at step 0 and a second trace
+        # from that state at step L gives the bits.
+        best = int(np.argmax(metric))
+        _, start = traceback(decisions, best)
+        bits, _ = traceback(decisions, start)
     else:
         bm = branch_metrics(llr[:2])
         metric = np.full(STATES, KNOWN_OTHERS, dtype=np.int64)
@@ -90,14 +96,15 @@ def decode(llr, tail_biting, trace=None, core=0):
         BOUND.check(metric, "terminated start")
         metric, decisions = run_pass(metric, bm, "terminated")
         passes = [decisions]
-        start = 0
-        bits = traceback(decisions, start)[:steps - 6]
+        best = start = 0
+        bits, _ = traceback(decisions, start)
+        bits = bits[:steps - 6]
 
     if trace is not None:
         for number, survivors in enumerate(passes, start=1):
             for k in range(steps):
                 trace(f"surv {core} {number} {k} {survivor_word(survivors[k]):016x}")
-        trace(f"traceback {core} {start}")
+        trace(f"traceback {core} {start} {best}")
         for k, bit in enumerate(bits):
             trace(f"dec {core} {k} {'odd' if k % 2 else 'even'} {k // 2} {bit}")
     return bits

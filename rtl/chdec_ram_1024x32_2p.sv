@@ -36,8 +36,6 @@ module chdec_ram_1024x32_2p (
 
   logic [31:0] a_dout;
   logic [31:0] b_dout;
-  logic        a_read_issued;
-  logic        b_read_issued;
 
   RM_IHPSG13_2P_1024x32_c2_bm_bist u_ram (
     .A_CLK       (clk),
@@ -77,19 +75,11 @@ module chdec_ram_1024x32_2p (
   );
 
   // OUTPUT REGISTERS
-  // Each SRAM output feeds its register alone, placed at the pin row.
+  // Each SRAM output feeds its register alone, placed at the pin row. They load every cycle with no
+  // enable, because each port holds DOUT from one read to the next.
   always_ff @(posedge clk) begin
-    a_read_issued <= bist_en ? (bist_a_men & bist_a_re) : (a_men & a_re);
-    b_read_issued <= bist_en ? (bist_b_men & bist_b_re) : (b_men & b_re);
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_read_issued) begin
-      a_dout_q <= a_dout;
-    end
-    if (b_read_issued) begin
-      b_dout_q <= b_dout;
-    end
+    a_dout_q <= a_dout;
+    b_dout_q <= b_dout;
   end
 
 endmodule

@@ -21,7 +21,6 @@ module chdec_ram_64x64 (
 );
 
   logic [63:0] dout;
-  logic        read_issued;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_ram (
     .A_CLK       (clk),
@@ -44,15 +43,10 @@ module chdec_ram_64x64 (
   );
 
   // OUTPUT REGISTER
-  // The SRAM output feeds this register alone, placed at the pin row.
+  // The SRAM output feeds this register alone, placed at the pin row. It loads every cycle with no
+  // enable, because the SRAM holds DOUT from one read to the next.
   always_ff @(posedge clk) begin
-    read_issued <= bist_en ? (bist_men & bist_re) : (men & re);
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      dout_q <= dout;
-    end
+    dout_q <= dout;
   end
 
 endmodule

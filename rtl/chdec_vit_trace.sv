@@ -40,6 +40,7 @@ module chdec_vit_trace (
   logic        walk_bit;
   logic [5:0]  state;
   logic        tracing;
+  logic        writing;          // second trace of a tail-biting block, or the only one
   logic        issuing;
   logic [6:0]  issue_step;
   logic [6:0]  trace_step;
@@ -78,11 +79,12 @@ module chdec_vit_trace (
 
   // READ AND CONSUME
   // A decision that may not be written yet stops the trace; reads in flight are dropped and issued again.
+  // The first trace of a tail-biting block writes nothing, so it never waits for allow.
   assign arrive = in_flight[2];
-  assign write_step = trace_step <= last_written;
+  assign write_step = writing && trace_step <= last_written;
   assign stall = arrive && write_step && !allow;
   assign consume = arrive && !stall;
-  assign read = issuing && !stall && (allow || issue_step > last_written);
+  assign read = issuing && !stall && (allow || !writing || issue_step > last_written);
   assign read_step = issue_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -91,6 +93,7 @@ module chdec_vit_trace (
       walk_step <= '0;
       state <= '0;
       tracing <= 1'b0;
+      writing <= 1'b0;
       issuing <= 1'b0;
       issue_step <= '0;
       trace_step <= '0;
@@ -103,13 +106,14 @@ module chdec_vit_trace (
     end else begin
       in_flight <= stall ? 3'd0 : {in_flight[1:0], read_issued};
       hd_we <= consume && write_step;
-      finished <= consume && trace_step == 7'd0;
+      finished <= consume && writing && trace_step == 7'd0;
 
       if (start) begin
         state <= '0;
         walking <= tail_biting;
         walk_step <= 3'd5;
         tracing <= !tail_biting;
+        writing <= !tail_biting;
         issuing <= !tail_biting;
         issue_step <= last_step;
         trace_step <= last_step;
@@ -137,8 +141,17 @@ module chdec_vit_trace (
           hd_odd <= trace_step[0];
           hd_addr <= {4'd0, trace_step[6:1]};
           hd_bit <= state[5];
+          // A tail-biting path ends in the state it starts from, so the first trace's state at step 0
+          // starts the second trace at step L.
           if (trace_step == 7'd0) begin
-            tracing <= 1'b0;
+            if (writing) begin
+              tracing <= 1'b0;
+            end else begin
+              writing <= 1'b1;
+              issuing <= 1'b1;
+              issue_step <= last_step;
+              trace_step <= last_step;
+            end
           end
         end
       end

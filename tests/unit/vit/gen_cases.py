@@ -54,6 +54,12 @@ def block_llr(kind, mode, length, rng):
         ebn0 = None if kind == "clean" else float(kind.split("_")[1])
         llr[:outputs] = channel.quantise(code, ebn0, 1.0 / outputs, rng)
         return llr, info
+    if kind == "last_step_flipped":
+        # All-zero codeword at +8, the last step's code bits at -1. Traced back from the best final
+        # metric alone, the last bit would come out 1.
+        llr[:outputs] = 8
+        llr[:outputs, -1] = -1
+        return llr, np.zeros(length, dtype=np.int64)
     if kind == "zero":
         llr[:outputs] = 0
     elif kind == "sparse":
@@ -67,8 +73,8 @@ def record(mode, length, kind, allow, rng):
     tail_biting = mode == TAIL_BITING
     llr, info = block_llr(kind, mode, length, rng)
     bits, survivors, start = reference(llr, tail_biting)
-    if kind == "clean" and not np.array_equal(bits, info):
-        raise AssertionError(f"reference fails a clean block: mode {mode} L {length}")
+    if kind in ("clean", "last_step_flipped") and not np.array_equal(bits, info):
+        raise AssertionError(f"reference fails a {kind} block: mode {mode} L {length}")
 
     # slots beyond step L - 1 and output 2 of a terminated block carry junk
     count = -(-length // 4)
@@ -107,6 +113,8 @@ def main():
         plan.append((mode, 64, "noise", ALLOW_RESET))
         for length in rng.integers(16, 129, 4):
             plan.append((mode, int(length), "noisy_1.0", int(rng.integers(0, 3))))
+    plan.append((TAIL_BITING, 40, "last_step_flipped", ALLOW_ALWAYS))
+    plan.append((TAIL_BITING, 128, "last_step_flipped", ALLOW_RANDOM))
 
     records = []
     with open(args.output + ".txt", "w") as names:
