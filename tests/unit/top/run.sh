@@ -56,6 +56,8 @@ run_bench xbar rtl/chdec_pkg.sv "$bench_dir/chdec_xbar_tb.sv" rtl/chdec_xbar.sv
 run_bench term rtl/chdec_pkg.sv "$bench_dir/chdec_term_tb.sv" rtl/chdec_term.sv
 run_bench stop rtl/chdec_pkg.sv "$bench_dir/chdec_stop_tb.sv" rtl/chdec_stop.sv
 run_bench seq rtl/chdec_pkg.sv "$bench_dir/chdec_seq_tb.sv" rtl/chdec_seq.sv
+run_bench mbist_start rtl/chdec_pkg.sv "$bench_dir/chdec_mbist_start_tb.sv" rtl/chdec_loader.sv rtl/chdec_seq.sv \
+  rtl/chdec_mbist.sv
 
 if [ "$failed" -ne 0 ]; then
   echo "UNIT TOP FAIL"
