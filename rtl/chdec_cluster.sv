@@ -153,14 +153,12 @@ module chdec_cluster
 
   // UNUSED OUTPUTS
   // The cores run turbo blocks in lockstep, so only core 0's strobes are taken, and the odd crossbar's
-  // read valid repeats the even one's. The outer metrics of the end cores and the cores' scan outputs
-  // go nowhere in RTL.
+  // read valid repeats the even one's. The outer metrics of the end cores go nowhere.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        apd_rd_valid_odd;
   logic [3:0]  apd_rd_req;
   logic [3:0]  apd_wr_valid;
   logic [3:0]  seq_hi_done;
-  logic [15:0] core_scan_out;
   logic        west_beta_valid;
   logic [METRIC_BITS-1:0] west_beta;
   logic        east_alpha_valid;
@@ -459,8 +457,20 @@ module chdec_cluster
   );
 
   // SCAN
-  // The chains are stitched after placement, so scan_out is tied here.
-  assign scan_out = 21'd0;
+  // Each partition chain ends in a flop of its own beside the west pins, so that no scan_out carries a path
+  // across the cluster. The top's own five chains are stitched after placement, so their outputs are tied.
+  logic [15:0] core_scan_out;
+  logic [15:0] scan_end_q;
+
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      scan_end_q <= '0;
+    end else begin
+      scan_end_q <= core_scan_out;
+    end
+  end
+
+  assign scan_out = {5'd0, scan_end_q};
 
   // CORES, WEST TO EAST
   chdec_core u_core0 (
