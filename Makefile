@@ -38,5 +38,30 @@ mbist-netlist:
 include flow/flow.mk
 include tests/checks.mk
 
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, then the whole sign-off run of each and our own checks on what
+# they leave. Every step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_LEVEL_RUN = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+  echo $$? > build/signoff/$(1).rc; tail -3 build/signoff/$(1).log
+
+signoff:
+	$(MAKE) flow-core-gds $(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_typical.lib $(FLOW_CORE)/chdec_core_fast.lib
+	$(MAKE) flow-cluster-gds
+	mkdir -p build/signoff
+	$(call SIGNOFF_LEVEL_RUN,chdec_core)
+	$(call SIGNOFF_LEVEL_RUN,chdec_cluster)
+	status=0; \
+	for check in flat-timing scan-shift density; do \
+	  $(MAKE) $$check > build/signoff/$$check.log 2>&1 || status=1; tail -2 build/signoff/$$check.log; \
+	done; \
+	$(MAKE) mbist-netlist MBIST_NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \
+	  > build/signoff/mbist-netlist.log 2>&1 || status=1; tail -2 build/signoff/mbist-netlist.log; \
+	$(MAKE) reset4 NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \
+	  > build/signoff/reset4.log 2>&1 || status=1; tail -2 build/signoff/reset4.log; \
+	for level in $(LEVELS); do [ "$$(cat build/signoff/$$level.rc)" = 0 ] || status=1; done; \
+	exit $$status
+
 # CI
-test: model-test bench mutants flow-core-ci signoff-early-cluster
+# CI stops the partition at placement, so the top's early run reads the partition's placed views.
+test: model-test bench mutants flow-core-ci
+	$(MAKE) signoff-early-cluster CORE_VIEW_STAGE=3_place

@@ -365,11 +365,17 @@ middle channel in one cycle (K = 6144 maps core 0 to memory 3), about 390 wires 
 about 560 usable Metal3 and Metal5 tracks in 175 um.
 
 Inside a core, the two a priori memories stand at the south edge in R0 with their pins facing south over a
-register and routing channel of at least 30 um, since only the top's crossbar and output reach them. A pin
+register and routing channel of 79.4 um, since only the top's crossbar and output reach them. Cells stand only
+in the 19 um band next to the pin rows, where the wrappers' and collars' registers sit. A placement blockage
+keeps the rest of the channel for the wires between the collars, the ``apm_`` pins and the window, since logic
+placed there would reach the units north of the memories over them, where only Metal5 is free. A pin
 window of at least 60 um between them carries the ``apd_``, ``seq_``, ``cfg_`` and ``bist_`` ports north to the
 decoder units. The LLR memory stands at the north edge beside the ``ld_`` pins. FM0 (R0) and FM1 (MX) sit
 back to back in the middle with the recursion and LLR units on both pin sides. No macro is rotated, and
 ``nbw_`` and ``nbe_`` pins face each other across the channels.
+
+The rows stop one row short of the north and south edges, so that the edge rails and their via stacks stay
+inside the die, and with them the obstruction of the partition's abstract.
 
 The partition's outline follows from the first synthesis: standard cells fill 52% of the core area outside
 the SRAM footprints (halos included). The cluster's outline then follows from the partitions, the strips and

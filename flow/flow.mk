@@ -57,11 +57,62 @@ $(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/li
 $(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
 	$(call openroad_stage,flow/chdec_core/place.tcl,$(FLOW_CORE)/3_place.log)
 
-$(FLOW_CORE)/4_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
-  $(FLOW_CORE)/3_place.odb
+# PARTITION CLOCK TREE
+$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
 
-$(FLOW_CORE)/4_global_route.odb: $(FLOW_CORE)/4_global_route.key
-	$(call openroad_stage,flow/chdec_core/global_route.tcl,$(FLOW_CORE)/4_global_route.log)
+$(FLOW_CORE)/4_cts.odb: $(FLOW_CORE)/4_cts.key
+	$(call openroad_stage,flow/chdec_core/cts.tcl,$(FLOW_CORE)/4_cts.log)
+
+# PARTITION ROUTING
+$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+  $(FLOW_CORE)/4_cts.odb
+
+$(FLOW_CORE)/5_global_route.odb: $(FLOW_CORE)/5_global_route.key
+	$(call openroad_stage,flow/chdec_core/global_route.tcl,$(FLOW_CORE)/5_global_route.log)
+
+$(FLOW_CORE)/5_route.key: flow/chdec_core/route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+  $(FLOW_CORE)/5_global_route.odb
+
+$(FLOW_CORE)/5_route.odb: $(FLOW_CORE)/5_route.key
+	$(call openroad_stage,flow/chdec_core/route.tcl,$(FLOW_CORE)/5_route.log)
+
+# PARTITION DATABASE AND GDS
+# PARTITION ECO
+# The last timing misses are repaired on the routed database, with its own extracted parasitics, and only
+# the touched nets are routed again.
+$(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
+$(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
+	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
+
+$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
+
+$(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
+$(FLOW_CORE)/5_eco.odb: $(FLOW_CORE)/5_eco.key
+	$(call openroad_stage,flow/eco.tcl,$(FLOW_CORE)/5_eco.log)
+
+$(FLOW_CORE)/6_final.key: flow/chdec_core/final.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_eco.odb
+
+$(FLOW_CORE)/6_final.odb $(FLOW_CORE)/6_final.def $(FLOW_CORE)/6_final.v &: $(FLOW_CORE)/6_final.key
+	$(call openroad_stage,flow/chdec_core/final.tcl,$(FLOW_CORE)/6_final.log)
+
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# The layer technology names its LEF files relative to the DEF's folder, so it is written there; streamed
+# from elsewhere, the GDS would lose its vias with only a warning.
+$(FLOW_CORE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach ram,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(ram).lef) \
+	  --reference-dir $(FLOW_CORE) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(FLOW_CORE)/klayout_tech.log 2>&1
+
+$(FLOW_CORE)/6_final.gds: $(FLOW_CORE)/6_final.def $(FLOW_CORE)/klayout.lyt
+	klayout -zz -rd design_name=chdec_core -rd in_def=$(FLOW_CORE)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach ram,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(ram).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_CORE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_CORE)/6_gds.log 2>&1 || { tail -30 $(FLOW_CORE)/6_gds.log; exit 1; }
+	@if grep -i 'warning.*via\|error' $(FLOW_CORE)/6_gds.log; then echo "FAIL: GDS stream-out warnings"; exit 1; fi
 
 # PARTITION CHECKS
 # The placed design must have every endpoint constrained, legal macros and every supply pin on the grid.
@@ -93,27 +144,37 @@ signoff-early-core: $(FLOW_CORE)/3_place.odb
 	signoff run signoff/chdec_core.toml --early $(FLOW_CORE)/3_place.odb --out build/signoff_early/chdec_core
 
 # PARTITION TARGETS
-.PHONY: flow-core-synth flow-core-floorplan flow-core-pdn flow-core-place flow-core-route flow-core-ci
+.PHONY: flow-core-synth flow-core-floorplan flow-core-pdn flow-core-place flow-core-cts flow-core-grt flow-core-route flow-core-gds flow-core-ci
 flow-core-synth: $(FLOW_CORE)/1_synth.v
 flow-core-floorplan: $(FLOW_CORE)/2_floorplan.odb
 flow-core-pdn: $(FLOW_CORE)/2_pdn.odb
 flow-core-place: $(FLOW_CORE)/3_place.odb
-flow-core-route: $(FLOW_CORE)/4_global_route.odb
+flow-core-cts: $(FLOW_CORE)/4_cts.odb
+flow-core-grt: $(FLOW_CORE)/5_global_route.odb
+flow-core-route: $(FLOW_CORE)/5_route.odb
+flow-core-gds: $(FLOW_CORE)/6_final.gds
 flow-core-ci: $(FLOW_CORE)/3_place.check test-floorplan signoff-early-core
 
 # PARTITION VIEWS FOR THE TOP
-# Placed views, until the routed partition gives its own: LEF with every layer up to TopMetal1 blocked, and
-# one Liberty model a corner.
-$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib: export VIEW_CORNER = slow
-$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib &: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+# LEF with every layer up to TopMetal1 blocked, and one Liberty model a corner, each written in a session of
+# its own. They come from the routed database; CI, which stops at placement, takes them from the placed one
+# with CORE_VIEW_STAGE=3_place, and the top's figures are then estimates.
+CORE_VIEW_STAGE ?= 6_final
+$(FLOW_CORE)/views.key: $(FLOW_CORE)/$(CORE_VIEW_STAGE).odb flow/chdec_core/abstract.tcl
+
+$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib &: export VIEW_CORNER = slow
+$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib &: export VIEW_DB = $(FLOW_CORE)/$(CORE_VIEW_STAGE).odb
+$(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_slow.lib &: $(FLOW_CORE)/views.key
 	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_slow.log)
 
 $(FLOW_CORE)/chdec_core_typical.lib: export VIEW_CORNER = typical
-$(FLOW_CORE)/chdec_core_typical.lib: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+$(FLOW_CORE)/chdec_core_typical.lib: export VIEW_DB = $(FLOW_CORE)/$(CORE_VIEW_STAGE).odb
+$(FLOW_CORE)/chdec_core_typical.lib: $(FLOW_CORE)/views.key
 	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_typical.log)
 
 $(FLOW_CORE)/chdec_core_fast.lib: export VIEW_CORNER = fast
-$(FLOW_CORE)/chdec_core_fast.lib: $(FLOW_CORE)/3_place.odb flow/chdec_core/abstract.tcl
+$(FLOW_CORE)/chdec_core_fast.lib: export VIEW_DB = $(FLOW_CORE)/$(CORE_VIEW_STAGE).odb
+$(FLOW_CORE)/chdec_core_fast.lib: $(FLOW_CORE)/views.key
 	$(call openroad_stage,flow/chdec_core/abstract.tcl,$(FLOW_CORE)/abstract_fast.log)
 
 # TOP SYNTHESIS
@@ -131,19 +192,24 @@ $(FLOW_CLUSTER)/1_synth.v $(FLOW_CLUSTER)/1_synth.odb &: $(FLOW_CLUSTER)/1_synth
 	cp $(CLUSTER_ORFS)/1_2_yosys.v $(FLOW_CLUSTER)/1_synth.v
 	cp $(CLUSTER_ORFS)/1_synth.odb $(FLOW_CLUSTER)/1_synth.odb
 
-# TOP FLOORPLAN, GRID, PLACEMENT
+# TOP FLOORPLAN, SCAN FLOPS, GRID, PLACEMENT
 $(FLOW_CLUSTER)/2_floorplan.key: flow/chdec_cluster/floorplan.tcl flow/libraries.tcl $(FLOW_CLUSTER)/1_synth.v
 
 $(FLOW_CLUSTER)/2_floorplan.odb: $(FLOW_CLUSTER)/2_floorplan.key
 	$(call openroad_stage,flow/chdec_cluster/floorplan.tcl,$(FLOW_CLUSTER)/2_floorplan.log)
 
-$(FLOW_CLUSTER)/2_pdn.key: flow/chdec_cluster/pdn.tcl flow/grid.tcl flow/libraries.tcl $(FLOW_CLUSTER)/2_floorplan.odb
+$(FLOW_CLUSTER)/2_scan.key: flow/chdec_cluster/scan.tcl flow/libraries.tcl $(FLOW_CLUSTER)/2_floorplan.odb
+
+$(FLOW_CLUSTER)/2_scan.odb: $(FLOW_CLUSTER)/2_scan.key
+	$(call openroad_stage,flow/chdec_cluster/scan.tcl,$(FLOW_CLUSTER)/2_scan.log)
+
+$(FLOW_CLUSTER)/2_pdn.key: flow/chdec_cluster/pdn.tcl flow/grid.tcl flow/libraries.tcl $(FLOW_CLUSTER)/2_scan.odb
 
 $(FLOW_CLUSTER)/2_pdn.odb: $(FLOW_CLUSTER)/2_pdn.key
 	$(call openroad_stage,flow/chdec_cluster/pdn.tcl,$(FLOW_CLUSTER)/2_pdn.log)
 
-$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
-  $(FLOW_CLUSTER)/2_pdn.odb
+$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl flow/libraries.tcl \
+  constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/2_pdn.odb
 
 $(FLOW_CLUSTER)/3_place.odb: $(FLOW_CLUSTER)/3_place.key
 	$(call openroad_stage,flow/chdec_cluster/place.tcl,$(FLOW_CLUSTER)/3_place.log)
@@ -155,13 +221,69 @@ $(FLOW_CLUSTER)/3_place.check: $(FLOW_CLUSTER)/3_place.odb flow/check_place.tcl 
 	@grep '^CHECK PASS' $@.log
 	@cp $@.log $@
 
+# TOP CLOCK TREE AND ROUTING
+$(FLOW_CLUSTER)/4_cts.key: flow/chdec_cluster/cts.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/3_place.odb
+
+$(FLOW_CLUSTER)/4_cts.odb: $(FLOW_CLUSTER)/4_cts.key
+	$(call openroad_stage,flow/chdec_cluster/cts.tcl,$(FLOW_CLUSTER)/4_cts.log)
+
+$(FLOW_CLUSTER)/5_global_route.key: flow/chdec_cluster/global_route.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  $(FLOW_CLUSTER)/4_cts.odb
+
+$(FLOW_CLUSTER)/5_global_route.odb: $(FLOW_CLUSTER)/5_global_route.key
+	$(call openroad_stage,flow/chdec_cluster/global_route.tcl,$(FLOW_CLUSTER)/5_global_route.log)
+
+$(FLOW_CLUSTER)/5_route.key: flow/chdec_cluster/route.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  $(FLOW_CLUSTER)/5_global_route.odb
+
+$(FLOW_CLUSTER)/5_route.odb: $(FLOW_CLUSTER)/5_route.key
+	$(call openroad_stage,flow/chdec_cluster/route.tcl,$(FLOW_CLUSTER)/5_route.log)
+
+# TOP DATABASE AND GDS
+# TOP ECO
+# The last timing misses are repaired on the routed database, with its own extracted parasitics, and only
+# the touched nets are routed again.
+$(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
+$(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
+	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
+
+$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
+
+$(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
+$(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
+	$(call openroad_stage,flow/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
+
+$(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  $(FLOW_CLUSTER)/5_eco.odb
+
+$(FLOW_CLUSTER)/6_final.odb $(FLOW_CLUSTER)/6_final.def $(FLOW_CLUSTER)/6_final.v &: $(FLOW_CLUSTER)/6_final.key
+	$(call openroad_stage,flow/chdec_cluster/final.tcl,$(FLOW_CLUSTER)/6_final.log)
+
+$(FLOW_CLUSTER)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(FLOW_CORE)/chdec_core.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach ram,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(ram).lef) $(FLOW_CORE)/chdec_core.lef \
+	  --reference-dir $(FLOW_CLUSTER) --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(FLOW_CLUSTER)/klayout_tech.log 2>&1
+
+$(FLOW_CLUSTER)/6_final.gds: $(FLOW_CLUSTER)/6_final.def $(FLOW_CLUSTER)/klayout.lyt $(FLOW_CORE)/6_final.gds
+	klayout -zz -rd design_name=chdec_cluster -rd in_def=$(FLOW_CLUSTER)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach ram,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(ram).gds) $(FLOW_CORE)/6_final.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_CLUSTER)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_CLUSTER)/6_gds.log 2>&1 || { tail -30 $(FLOW_CLUSTER)/6_gds.log; exit 1; }
+	@if grep -i 'warning.*via\|error' $(FLOW_CLUSTER)/6_gds.log; then echo "FAIL: GDS stream-out warnings"; exit 1; fi
+
 .PHONY: signoff-early-cluster
 signoff-early-cluster: $(FLOW_CLUSTER)/1_synth.v $(CORE_VIEWS)
 	signoff run signoff/chdec_cluster.toml --early $(FLOW_CLUSTER)/1_synth.v --out build/signoff_early/chdec_cluster
 
 # TOP TARGETS
-.PHONY: flow-cluster-synth flow-cluster-floorplan flow-cluster-pdn flow-cluster-place
+.PHONY: flow-cluster-synth flow-cluster-floorplan flow-cluster-pdn flow-cluster-place flow-cluster-cts \
+  flow-cluster-grt flow-cluster-route flow-cluster-gds
 flow-cluster-synth: $(FLOW_CLUSTER)/1_synth.v
 flow-cluster-floorplan: $(FLOW_CLUSTER)/2_floorplan.odb
 flow-cluster-pdn: $(FLOW_CLUSTER)/2_pdn.odb
 flow-cluster-place: $(FLOW_CLUSTER)/3_place.check
+flow-cluster-cts: $(FLOW_CLUSTER)/4_cts.odb
+flow-cluster-grt: $(FLOW_CLUSTER)/5_global_route.odb
+flow-cluster-route: $(FLOW_CLUSTER)/5_route.odb
+flow-cluster-gds: $(FLOW_CLUSTER)/6_final.gds

@@ -17,9 +17,11 @@ if {$chains == 0 || [llength $flops] == 0} {
 # One vertical stripe a chain, west to east, with equal counts. A chain runs north through the west half of
 # its stripe and back south through the east half, so that both ends lie near the scan pins on the south edge.
 set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($chains)))}]
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set length [expr {[llength $flops] / $chains + ($chain < [llength $flops] % $chains)}]
+  set stripe [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
   set half [expr {[llength $stripe] / 2}]
   set north [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]

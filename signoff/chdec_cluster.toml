@@ -79,4 +79,13 @@ reason = "the status snapshot is held while the acknowledge is high, and read on
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains and the partitions' chain-end flops are stitched by location after global placement"
+reason = "the top's four clk chains and its tck chain are stitched by location after global placement; the partitions' chain-end flops stand in the RTL"
+
+# POWER
+# The chip's TopMetal2 trunks cross the five TopMetal1 tap straps of each rail at mid height, one tap a strap.
+# The points follow flow/chdec_cluster/pdn.tcl on the current outline.
+[power]
+sources.VDD = [["TopMetal1", 23.0, 767.34], ["TopMetal1", 1742.72, 767.34], ["TopMetal1", 3447.44, 767.34],
+               ["TopMetal1", 5152.16, 767.34], ["TopMetal1", 6872.0, 767.34]]
+sources.VSS = [["TopMetal1", 37.0, 767.34], ["TopMetal1", 1756.72, 767.34], ["TopMetal1", 3461.44, 767.34],
+               ["TopMetal1", 5166.16, 767.34], ["TopMetal1", 6886.0, 767.34]]

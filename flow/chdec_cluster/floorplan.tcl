@@ -58,12 +58,14 @@ foreach index {0 1 2 3} {
 cut_rows -halo_width_x $channel -halo_width_y $row
 
 # TEST LOGIC REGION
-# The TAP and its tck side of the MBIST handshake sit at the west end of the south strip, by the TAP pins.
+# The TAP, its tck side of the MBIST handshake and the partitions' chain-end flops sit at the west end of the
+# south strip, by the TAP and scan pins.
 set tap_region [odb::dbRegion_create $block tap]
 odb::dbBox_create $tap_region 0 0 [expr {round(400 * $dbu)}] [expr {round($core_y * $dbu)}]
 set tap_group [odb::dbGroup_create $tap_region tap]
 foreach inst [$block getInsts] {
-  if {[string match u_test/u_tap/* [$inst getName]] || [string match u_test/u_link_tck/* [$inst getName]]} {
+  if {[string match u_test/u_tap/* [$inst getName]] || [string match u_test/u_link_tck/* [$inst getName]] ||
+      [string match scan_end_q* [$inst getName]]} {
     $tap_group addInst $inst
   }
 }

@@ -1,5 +1,5 @@
 set_thread_count 4
-read_db build/flow/chdec_cluster/2_floorplan.odb
+read_db build/flow/chdec_cluster/2_scan.odb
 source flow/libraries.tcl
 source flow/grid.tcl
 set block [ord::get_db_block]

@@ -10,6 +10,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 global_placement -timing_driven -density 0.55
 write_db build/flow/chdec_cluster/3_1_global_place.odb
 
+# SCAN CHAINS
+source flow/chdec_cluster/scan_chains.tcl
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

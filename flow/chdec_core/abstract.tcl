@@ -1,5 +1,5 @@
 set_thread_count 4
-read_db build/flow/chdec_core/3_place.odb
+read_db $::env(VIEW_DB)
 set corner $::env(VIEW_CORNER)
 
 # ONE CORNER
@@ -16,7 +16,19 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # CLOCK
 # The view needs the clock alone: port delays, drivers and derates belong to the level that reads it.
 create_clock -name clk -period 10.0 [get_ports clk]
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database is extracted; a placed one, as CI builds it, gets the placement estimate. Once the tree
+# is built, the clock is propagated, so that the arcs carry the partition's insertion delay.
+if {[string match *6_final* $::env(VIEW_DB)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+if {![string match *3_place* $::env(VIEW_DB)]} {
+  set_propagated_clock [all_clocks]
+}
 
 # VIEWS
 write_timing_model -library_name chdec_core_$corner build/flow/chdec_core/chdec_core_$corner.lib

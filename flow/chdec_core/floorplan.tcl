@@ -8,8 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 # four partitions with the top's strips and channels make the 4.5:1 cluster.
 set die_width 1674.72
 set die_height 1270.08
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
-  -site CoreSite
+# The rows stop one row short of the north and south edges, so that the rails there and their via stacks to
+# TopMetal1 stay inside the die, and with them the partition's obstruction.
+set row 3.78
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row $die_width [expr {$die_height - $row}]] -site CoreSite
 
 # TRACKS
 # Signal layers share one grid that matches the cells' pins, 0.48 um across and 0.42 um up.
@@ -38,10 +41,9 @@ foreach name {u_ap_even_ram u_ap_odd_ram u_fm0_ram u_fm1_ram u_llr_ram} {
   set height($name) [expr {[[$memory($name) getMaster] getHeight] / double($dbu)}]
 }
 set site 0.48
-set row 3.78
-set pin_channel [expr {11 * $row}]
+set pin_channel [expr {21 * $row}]
 
-# The a priori memories stand in the south corners, pins down over a 41.6 um channel, with the control pin
+# The a priori memories stand in the south corners, pins down over a 79.4 um channel, with the control pin
 # window between them. Flush with the side edges, they leave no strip of cells stranded beside them.
 set ap_y $pin_channel
 place_macro -macro_name [$memory(u_ap_even_ram) getName] -location [list 0.0 $ap_y] -orientation R0
@@ -50,7 +52,7 @@ place_macro -macro_name [$memory(u_ap_odd_ram) getName] -location [list $ap_odd_
 
 # The LLR memory stands on the north edge, centred, with its pins down towards the LLR unit.
 set centre_x [expr {$site * round(($die_width - $width(u_llr_ram)) / 2 / $site)}]
-set llr_y [expr {$row * floor(($die_height - $height(u_llr_ram)) / $row)}]
+set llr_y [expr {$row * floor(($die_height - $row - $height(u_llr_ram)) / $row)}]
 place_macro -macro_name [$memory(u_llr_ram) getName] -location [list $centre_x $llr_y] -orientation R0
 
 # FM0 (pins down) and FM1 (mirrored, pins up) stand back to back in the middle, with equal logic bands above

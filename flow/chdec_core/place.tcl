@@ -6,6 +6,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL PLACEMENT
 # Timing-driven against both corners, with the sign-off derates and uncertainty already in the SDC.
+# CHANNEL BLOCKAGES
+# Below the a priori memories only the band next to their pin rows takes cells, where the wrappers' and
+# collars' registers sit. Logic placed lower down reaches the units north of the memories over them, where
+# only Metal5 is free, and the horizontal wires to the window need the rest of the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_ap_*_ram/* [$inst getName]]} {
+    set box [$inst getBBox]
+    set band_bottom [expr {[$box yMin] - round(19 * $dbu)}]
+    odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] $band_bottom
+  }
+}
 global_placement -timing_driven -routability_driven -density 0.60
 write_db build/flow/chdec_core/3_1_global_place.odb
 

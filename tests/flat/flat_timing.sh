@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=${OUT:-build/checks/flat}
 limit=${TIME_LIMIT:-3600}
+tdo_limit=${TDO_LIMIT:-10.0}
 
 fail() {
   echo "CHECK flat-timing FAIL: $*"
@@ -94,6 +95,14 @@ for mode in "${modes[@]}"; do
     unannotated=$(sed -n 's/^FLAT UNANNOTATED \([0-9]\+\)$/\1/p' "$log")
     [ -n "$setup" ] && [ -n "$hold" ] && [ -n "$unannotated" ] || fail "$mode $corner: unparsed report, see $log"
     echo "$mode $corner: setup $setup ns, hold $hold ns, $unannotated drivers without parasitics"
+    if [ "$top" = chdec_cluster ]; then
+      read -r tdo_edge tdo_delay <<< "$(sed -n 's/^FLAT TDO \(rise\|fall\) \(-\?[0-9.]\+\)$/\1 \2/p' "$log")"
+      [ -n "${tdo_delay:-}" ] || fail "$mode $corner: no tdo figure, see $log"
+      [ "$tdo_edge" = fall ] || fail "$mode $corner: tdo launches on the $tdo_edge edge of tck"
+      echo "$mode $corner: tdo $tdo_delay ns after the falling edge of tck, limit $tdo_limit ns"
+      awk -v delay="$tdo_delay" -v limit="$tdo_limit" 'BEGIN { exit !(delay > limit) }' \
+        && fail "$mode $corner: tdo comes $tdo_delay ns after the falling edge of tck, over $tdo_limit ns"
+    fi
     [ "$unannotated" -eq 0 ] || fail "$mode $corner: $unannotated drivers have no parasitics, see $out/$mode.$corner.annotation"
     if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup > 1e6 || hold > 1e6) }'; then
       fail "$mode $corner: no constrained path"

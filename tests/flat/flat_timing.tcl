@@ -46,4 +46,25 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
   > $::env(REPORT).hold
 puts "FLAT SETUP [format %.4f [worst_slack -max]]"
 puts "FLAT HOLD [format %.4f [worst_slack -min]]"
+# TDO AFTER THE FALLING EDGE
+# The receiver samples tdo on the rising edge half a period after the launch, so tdo must follow the falling
+# edge of tck at its port within TDO_LIMIT. The arrival counts from that edge, clock tree included.
+if {[llength [get_ports -quiet tdo]]} {
+  report_checks -to [get_ports tdo] -path_delay max -format full -digits 3 > $::env(REPORT).tdo
+  set edge ""
+  set arrival ""
+  foreach line [split [read [open $::env(REPORT).tdo]] "\n"] {
+    if {$edge eq "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock tck \((rise|fall) edge\)} $line -> increment time sense]} {
+      set edge $time
+      set launch $sense
+    }
+    if {$arrival eq "" && [regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> time]} {
+      set arrival $time
+    }
+  }
+  if {$edge eq "" || $arrival eq ""} {
+    error "no tck path to tdo in $::env(REPORT).tdo"
+  }
+  puts "FLAT TDO $launch [format %.4f [expr {$arrival - $edge}]]"
+}
 puts "FLAT DONE"

@@ -69,12 +69,13 @@ judge orientation [expr {$orient(u_ap_even_ram) eq "R0" && $orient(u_ap_odd_ram)
   "AP_EVEN $orient(u_ap_even_ram), AP_ODD $orient(u_ap_odd_ram), LLR $orient(u_llr_ram), FM0 $orient(u_fm0_ram), FM1 $orient(u_fm1_ram)"
 set south_channel [microns [$box(u_ap_even_ram) yMin]]
 judge a_priori_south [expr {[$box(u_ap_even_ram) yMin] == [$box(u_ap_odd_ram) yMin] && $south_channel >= 30.0 \
-  && $south_channel <= 60.0 && [$box(u_ap_even_ram) xMax] < [$box(u_ap_odd_ram) xMin]}] \
-  [format "pin rows %.1f um above the south edge, AP_EVEN west of AP_ODD" $south_channel]
+  && $south_channel <= 90.0 && [$box(u_ap_even_ram) xMax] < [$box(u_ap_odd_ram) xMin]}] \
+  [format "pin rows %.1f um above the south edge, 30 to 90, AP_EVEN west of AP_ODD" $south_channel]
 set window [microns [expr {[$box(u_ap_odd_ram) xMin] - [$box(u_ap_even_ram) xMax]}]]
 judge pin_window [expr {$window >= 60.0}] [format "%.1f um between the a priori memories, at least 60" $window]
 set north_gap [expr {$die_height - [microns [$box(u_llr_ram) yMax]]}]
-judge llr_north [expr {$north_gap < 3.78}] [format "%.2f um below the north edge" $north_gap]
+# The rows stop one row short of the edge, so the memory stands within two rows of it.
+judge llr_north [expr {$north_gap < 2 * 3.78}] [format "%.2f um below the north edge, under 7.56" $north_gap]
 judge fm_back_to_back [expr {[$box(u_fm0_ram) yMax] == [$box(u_fm1_ram) yMin] && [$box(u_fm0_ram) xMin] == [$box(u_fm1_ram) xMin]}] \
   [format "FM0 top %.2f, FM1 bottom %.2f" [microns [$box(u_fm0_ram) yMax]] [microns [$box(u_fm1_ram) yMin]]]
 

@@ -1,0 +1,42 @@
+set_thread_count 4
+read_db build/flow/chdec_cluster/3_place.odb
+source flow/libraries.tcl
+read_sdc constraints/chdec_cluster.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks and the trunk
+# is buffered every 100 um. The SRAMs' clock pins join the register tree.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+# PORT BUDGETS
+# The SDC is read again on the built tree, so that port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/chdec_cluster.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
+
+# REPAIR
+# Setup first, then hold at both corners. The hold margin covers what global routing adds to the clock
+# wires; the routed database gets its own hold repair.
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_design_area
+write_db build/flow/chdec_cluster/4_cts.odb

@@ -1,0 +1,47 @@
+set_thread_count 4
+read_db build/flow/chdec_cluster/4_cts.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/chdec_cluster.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# GLOBAL ROUTE
+# Metal2 is kept lighter than the rest, since the detailed router slows most where it is crowded.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+pin_access
+global_route -allow_congestion -congestion_iterations 50 \
+  -congestion_report_file build/flow/chdec_cluster/5_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+# Hold is repaired after the tree and again on the routed database; with global-route parasitics each hold
+# pass legalises the whole block again and takes too long.
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3
+report_design_area
+write_db build/flow/chdec_cluster/5_global_route.odb

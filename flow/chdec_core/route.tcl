@@ -1,0 +1,19 @@
+set_thread_count 4
+read_db build/flow/chdec_core/5_global_route.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/chdec_core.sdc
+
+# FILL
+# Fill cells go in before detailed routing, which leaves them clean. The kit's decap cells are not used.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 40 \
+  -output_drc build/flow/chdec_core/5_route_drc.rpt -verbose 1
+check_antennas
+
+# REPORTS
+report_design_area
+write_db build/flow/chdec_core/5_route.odb

@@ -1,0 +1,79 @@
+set_thread_count 4
+set level $::env(LEVEL)
+read_db build/flow/$level/5_route.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed wires come extracted with the flow's own rules, one set for both corners.
+read_spef -corner slow build/flow/$level/5_route.spef
+read_spef -corner fast build/flow/$level/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CONNECTIONS BEFORE
+# Each net is described by its pins and their cells' places, so that a net touched by the repair is found.
+proc connections {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [connections]
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Wires of every net whose pins changed are removed, so that the router draws them afresh.
+set after [connections]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "ECO touched nets: $touched"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 40 \
+  -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas
+write_db build/flow/$level/5_eco.odb
+
+# REPORTS
+# Extraction comes after the database is written, since it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef build/flow/$level/5_eco.spef
+read_spef -corner slow build/flow/$level/5_eco.spef
+read_spef -corner fast build/flow/$level/5_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_design_area
