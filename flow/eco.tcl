@@ -2,6 +2,11 @@ set_thread_count 4
 set level $::env(LEVEL)
 read_db build/flow/$level/5_route.odb
 source flow/libraries.tcl
+if {[file exists flow/$level/regions.tcl]} {
+  source flow/$level/regions.tcl
+} else {
+  proc adopt_strays {} {}
+}
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -37,6 +42,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+adopt_strays
 detailed_placement
 check_placement -verbose
 
@@ -57,8 +63,14 @@ puts "ECO touched nets: $touched"
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 40 \
+detailed_route -droute_end_iter 40 \
   -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most three times.
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
+}
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_antennas

@@ -99,6 +99,10 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# The SRAM LEFs describe bit-cell kit cells that no design places and that have no GDS; the kit's flow lets
+# them stay empty, and so does the stream-out.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 # The layer technology names its LEF files relative to the DEF's folder, so it is written there; streamed
 # from elsewhere, the GDS would lose its vias with only a warning.
 $(FLOW_CORE)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
@@ -240,21 +244,10 @@ $(FLOW_CLUSTER)/5_route.odb: $(FLOW_CLUSTER)/5_route.key
 	$(call openroad_stage,flow/chdec_cluster/route.tcl,$(FLOW_CLUSTER)/5_route.log)
 
 # TOP DATABASE AND GDS
-# TOP ECO
-# The last timing misses are repaired on the routed database, with its own extracted parasitics, and only
-# the touched nets are routed again.
-$(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
-$(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
-	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
-
-$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
-
-$(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
-$(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
-	$(call openroad_stage,flow/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
-
+# The top's first pass leaves routing violations, so it takes no ECO stage yet: an ECO reroutes touched nets
+# until they are clean, which a congested route does not reach.
 $(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
-  $(FLOW_CLUSTER)/5_eco.odb
+  $(FLOW_CLUSTER)/5_route.odb
 
 $(FLOW_CLUSTER)/6_final.odb $(FLOW_CLUSTER)/6_final.def $(FLOW_CLUSTER)/6_final.v &: $(FLOW_CLUSTER)/6_final.key
 	$(call openroad_stage,flow/chdec_cluster/final.tcl,$(FLOW_CLUSTER)/6_final.log)

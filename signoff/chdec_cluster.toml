@@ -1,5 +1,7 @@
 include = "signoff/chdec_cluster.limits.toml"
 design = "design.json"
+# Each tool gets four times its usual time-out: the level holds four partitions and 20 SRAMs, flat.
+patience = 4
 
 [files]
 synth = "build/flow/chdec_cluster/1_synth.v"

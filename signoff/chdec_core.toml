@@ -1,5 +1,7 @@
 include = "signoff/chdec_core.limits.toml"
 design = "designs/chdec_core.json"
+# Each tool gets four times its usual time-out: the level has about 50,000 cells and five SRAMs.
+patience = 4
 
 [files]
 synth = "build/flow/chdec_core/1_synth.v"

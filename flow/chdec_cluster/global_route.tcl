@@ -6,12 +6,14 @@ read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL ROUTE
-# Metal2 is kept lighter than the rest, since the detailed router slows most where it is crowded.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The top routes only in its strips, ends and channels, so it keeps lighter adjustments than the partition.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# The first pass of the top overflows where wires between the strips cross the partitions, so the router
+# gets 20 rounds and goes on with what is left, which the detailed route and sign-off then show.
 pin_access
-global_route -allow_congestion -congestion_iterations 50 \
+global_route -allow_congestion -congestion_iterations 20 \
   -congestion_report_file build/flow/chdec_cluster/5_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

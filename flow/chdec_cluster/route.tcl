@@ -10,7 +10,8 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 40 \
+# Four rounds bound the run while global routing still overflows; violations left stand in sign-off.
+detailed_route -droute_end_iter 4 \
   -output_drc build/flow/chdec_cluster/5_route_drc.rpt -verbose 1
 check_antennas
 

@@ -7,6 +7,19 @@ read_sdc constraints/chdec_core.sdc
 # SUPPLIES
 global_connect
 
+# PORT NAMES
+# The scan stitching cuts scan_out from the tie cell that synthesis shared with other constant inputs, and
+# that net keeps the port's name. The Verilog writer would join it to the port again, so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    set name "[regsub -all {[^A-Za-z0-9_]} [$net getName] _]cut"
+    puts "renamed net [$net getName] to $name"
+    $net rename $name
+  }
+}
+
 # CHECKS
 check_placement -verbose
 check_antennas

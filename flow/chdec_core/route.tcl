@@ -10,7 +10,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 40 \
+detailed_route -droute_end_iter 40 \
   -output_drc build/flow/chdec_core/5_route_drc.rpt -verbose 1
 check_antennas
 
