@@ -2,8 +2,9 @@
 Runs
 ====
 
-One row a run that decided something. Figures are at the slow corner with ideal clocks, 5% derates and
-300 ps setup uncertainty; hold is before any hold repair. The records beside this table give the tool's
+One row a run that decided something. Up to run H, figures are at the slow corner with ideal clocks, 5%
+derates and 300 ps setup uncertainty, and hold is before any hold repair. Later rows say where a figure
+comes from. The records beside this table give the tool's
 lines, the cause and the fix. Top-level figures rest on the partition's placed views and are estimates.
 
 .. list-table::
@@ -91,9 +92,39 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not run
      - 
      - 249,900
+   * - core, probes base to b19
+     - global route, 5 rounds
+     - -1.77 to -1.12
+     - 
+     - 
+     - 1,836 to 477
+     - not run
+     - 
+     - 
+   * - core I
+     - GDS, ECO, whole sign-off
+     - -0.97 (sign-off, func slow)
+     - -46.26
+     - -0.13 (sign-off, fast)
+     - 0
+     - router 0; Metal5 short 1, antenna 1
+     - 51.3% placed
+     - 
+   * - top, clock-tree views of the partition
+     - global route, 20 rounds
+     - +0.76 placed
+     - 
+     - 
+     - 39,051
+     - not run
+     - 
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
-``cluster_place_first.rst`` (top floorplan and placement).
+``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
+probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster_route_first.rst`` (the top's
+first global route). Sign-off figures of run I come from ``signoff run signoff/chdec_core.toml`` on commit
+f7be326.
 
 The partition's cell counts at synthesis, which set ``WINDOW``:
 

@@ -55,3 +55,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D flops replace the RTL's flops before the grid, and the chains are stitched by location after global placement"
+
+# INPUTS READ ONLY BY ASSERTIONS
+[[allow]]
+what = "unread_input"
+names = ["apd_rd_valid", "cfg_seg_len[0]"]
+reason = "the core takes a priori data AP_RD_LATENCY cycles after its request and S is always even, so apd_rd_valid and the low bit of the segment length feed only the partition's own assertions"
