@@ -88,6 +88,8 @@ VSS against 1.0%). It also failed ``structure`` on two partition inputs that onl
 - The slew comes from one tie cell that drives the reset pins of 1,633 window-buffer flops, which have no
   reset in the RTL. ``repair_tie_fanout`` gave every load a tie of its own and raised placed utilization
   from 51.3% to 54.7%, so the fix waits for the outline.
+- DRC finds 24 Metal3 minimum-area misses at the ``nbe_`` pins on the east edge, which the floorplan draws
+  0.4 x 0.2 um (0.08 um2 against 0.144).
 - The setup misses are the path from the window control below the FM pair to the LLR unit above it, as in
   run E, now at -0.97 ns instead of -7.56; the recovery misses are the rst_n tree from the top's 6 ns
   budget.
