@@ -45,6 +45,23 @@ foreach first $macros {
     }
   }
 }
+# PARTITION CHANNELS
+# Partitions that stand side by side in a row leave channels of at most 30 um between them.
+set partitions {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "chdec_core"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set channel_limit [expr {round(30.0 * [$block getDbUnitsPerMicron])}]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+  if {$gap > $channel_limit} {
+    lappend failures "channel between [$west getName] and [$east getName] is [expr {$gap / double([$block getDbUnitsPerMicron])}] um wide, over 30 um"
+  }
+}
+
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
 }
@@ -71,4 +88,4 @@ foreach failure [lrange $failures 0 49] {
 if {[llength $failures]} {
   error "[llength $failures] failures in [file tail $::env(CHECK_DB)]"
 }
-puts "CHECK PASS [file tail $::env(CHECK_DB)]: constraints, [llength $macros] macros, supplies"
+puts "CHECK PASS [file tail $::env(CHECK_DB)]: constraints, [llength $macros] macros, [llength $partitions] partitions, supplies"

@@ -212,21 +212,30 @@ $(FLOW_CLUSTER)/2_pdn.key: flow/chdec_cluster/pdn.tcl flow/grid.tcl flow/librari
 $(FLOW_CLUSTER)/2_pdn.odb: $(FLOW_CLUSTER)/2_pdn.key
 	$(call openroad_stage,flow/chdec_cluster/pdn.tcl,$(FLOW_CLUSTER)/2_pdn.log)
 
-$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl flow/libraries.tcl \
+$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl \
+  flow/chdec_cluster/feedthrough.tcl flow/ties.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/2_pdn.odb
 
 $(FLOW_CLUSTER)/3_place.odb: $(FLOW_CLUSTER)/3_place.key
 	$(call openroad_stage,flow/chdec_cluster/place.tcl,$(FLOW_CLUSTER)/3_place.log)
 
-$(FLOW_CLUSTER)/3_place.check: $(FLOW_CLUSTER)/3_place.odb flow/check_place.tcl flow/libraries.tcl constraints/chdec_cluster.sdc
+$(FLOW_CLUSTER)/3_place.check: $(FLOW_CLUSTER)/3_place.odb flow/check_place.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  tests/cases/cluster_channel_bad.tcl
 	CHECK_DB=$(FLOW_CLUSTER)/3_place.odb CHECK_SDC=constraints/chdec_cluster.sdc \
 	  $(OPENROAD_RUN) flow/check_place.tcl > $@.log 2>&1 || { grep -v '^  ' $@.log | tail -40; exit 1; }
 	@if grep '\[WARNING STA-' $@.log; then echo "FAIL: the SDC names objects that the placed design lacks"; exit 1; fi
 	@grep '^CHECK PASS' $@.log
+	$(OPENROAD_RUN) tests/cases/cluster_channel_bad.tcl > $(FLOW_CLUSTER)/bad_channel.log 2>&1
+	@if CHECK_DB=$(FLOW_CLUSTER)/bad_channel.odb CHECK_SDC=constraints/chdec_cluster.sdc \
+	  $(OPENROAD_RUN) flow/check_place.tcl > $(FLOW_CLUSTER)/bad_channel_check.log 2>&1; then \
+	  echo "FAIL: the placement check passed a 40 um channel"; exit 1; fi
+	@grep -q '^FAIL channel between u_core2 and u_core3' $(FLOW_CLUSTER)/bad_channel_check.log
+	@echo "the placement check fails on tests/cases/cluster_channel_bad.tcl as it should"
 	@cp $@.log $@
 
 # TOP CLOCK TREE AND ROUTING
-$(FLOW_CLUSTER)/4_cts.key: flow/chdec_cluster/cts.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/3_place.odb
+$(FLOW_CLUSTER)/4_cts.key: flow/chdec_cluster/cts.tcl flow/chdec_cluster/clock_trunk.tcl \
+  flow/chdec_cluster/feedthrough.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/3_place.odb
 
 $(FLOW_CLUSTER)/4_cts.odb: $(FLOW_CLUSTER)/4_cts.key
 	$(call openroad_stage,flow/chdec_cluster/cts.tcl,$(FLOW_CLUSTER)/4_cts.log)

@@ -87,7 +87,7 @@ reason = "the top's four clk chains and its tck chain are stitched by location a
 # The chip's TopMetal2 trunks cross the five TopMetal1 tap straps of each rail at mid height, one tap a strap.
 # The points follow flow/chdec_cluster/pdn.tcl on the current outline.
 [power]
-sources.VDD = [["TopMetal1", 23.0, 767.34], ["TopMetal1", 1742.72, 767.34], ["TopMetal1", 3447.44, 767.34],
-               ["TopMetal1", 5152.16, 767.34], ["TopMetal1", 6872.0, 767.34]]
-sources.VSS = [["TopMetal1", 37.0, 767.34], ["TopMetal1", 1756.72, 767.34], ["TopMetal1", 3461.44, 767.34],
-               ["TopMetal1", 5166.16, 767.34], ["TopMetal1", 6886.0, 767.34]]
+sources.VDD = [["TopMetal1", 196.76, 844.83], ["TopMetal1", 2090.24, 844.83], ["TopMetal1", 3794.96, 844.83],
+               ["TopMetal1", 5499.68, 844.83], ["TopMetal1", 7393.04, 844.83]]
+sources.VSS = [["TopMetal1", 210.76, 844.83], ["TopMetal1", 2104.24, 844.83], ["TopMetal1", 3808.96, 844.83],
+               ["TopMetal1", 5513.68, 844.83], ["TopMetal1", 7407.04, 844.83]]

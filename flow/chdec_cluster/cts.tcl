@@ -6,12 +6,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at most eight sinks and the trunk
-# is buffered every 100 um. The SRAMs' clock pins join the register tree.
+# is buffered every 100 um. Each group of registers in a strip and the partitions' clock pins get a tree of
+# their own below the trunk.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets -dont_use_dummy_load
+source flow/chdec_cluster/clock_trunk.tcl
+set cts_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -repair_clock_nets -dont_use_dummy_load}
+clock_tree_synthesis -clk_nets $tree_nets {*}$cts_options
 detailed_placement
+
+# CLOCK GROUP BALANCE
+set_propagated_clock [all_clocks]
+balance_groups [view_insertion build/flow/chdec_core/chdec_core_slow.lib]
 
 # PORT BUDGETS
 # The SDC is read again on the built tree, so that port delays count from the registers' mean clock arrival.
@@ -21,12 +28,23 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 
+# NEIGHBOUR WIRES
+# The wires from one partition's nbe_ pins to the next one's nbw_ pins cross a channel without rows, so
+# repair leaves them alone: a buffer would be legalised into a strip, and its wires would climb the channel
+# to it. The partitions meet hold across them on their own.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -filter "name =~ nb*"]]
+
 # REPAIR
 # Setup first, then hold at both corners. The hold margin covers what global routing adds to the clock
-# wires; the routed database gets its own hold repair.
+# wires.
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+
+# FEEDTHROUGHS
+# Repair after the tree leaves new wires between the strips, most of them behind repeaters that it put in
+# the north strip, and they are cut at the channels too.
+source flow/chdec_cluster/feedthrough.tcl
 detailed_placement
 check_placement -verbose
 

@@ -17,18 +17,22 @@ set core_width [expr {[$master getWidth] / double($dbu)}]
 set core_height [expr {[$master getHeight] / double($dbu)}]
 
 # OUTLINE
-# Four partitions in a row with 30 um channels and 60 um ends, a 90 um loader strip to the north and a
-# 175 um strip to the south for the sequencer, crossbars, output and test logic: 4.5 to 1.
+# Four partitions in a row with 30 um channels, a 120 um loader strip to the north and a 300 um strip to the
+# south for the sequencer, crossbars, output and test logic. The south strip is sized by the measured cut at
+# the middle channel, about 850 wires, against about 1,100 free Metal3 and Metal5 tracks, and the north strip
+# by the wires that gather at the channels' north mouths. The ends take up what the 4.5 to 1 outline leaves.
 set channel 30.0
-set end 60.0
-set north_strip 90.0
-set south_strip 175.0
+set north_strip 120.0
+set south_strip 300.0
 set site 0.48
 set row 3.78
-set die_width [expr {$site * round((4 * $core_width + 3 * $channel + 2 * $end) / $site)}]
 set die_height [expr {$row * round(($core_height + $north_strip + $south_strip) / $row)}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
-  -site CoreSite
+set die_width [expr {$site * round(4.5 * $die_height / $site)}]
+set end [expr {$site * round(($die_width - 4 * $core_width - 3 * $channel) / 2 / $site)}]
+puts [format "outline %.2f x %.2f um, ends %.2f um" $die_width $die_height $end]
+# Rows stop one row short of the north and south edges, so that no rail or strap reaches past the die.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row $die_width [expr {$die_height - $row}]] -site CoreSite
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -70,6 +74,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "TAP region holds [llength [$tap_group getInsts]] cells"
+
+# END ROWS
+# The ends beside the partitions carry wires between the strips and take no cells. Their rows are removed
+# instead of blocked, since the placer takes a blockage's area from every region, the TAP's too.
+set east_end [expr {$end + 4 * $core_width + 3 * $channel}]
+set core_top [expr {$core_y + $core_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($core_y * $dbu) && [$box yMax] <= round($core_top * $dbu) &&
+      ([$box xMax] <= round($end * $dbu) || [$box xMin] >= round($east_end * $dbu))} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # PINS
 proc port_names {pattern} {

@@ -4,20 +4,27 @@ source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # The top routes only in its strips, ends and channels, so it keeps lighter adjustments than the partition.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
-# The first pass of the top overflows where wires between the strips cross the partitions, so the router
-# gets 20 rounds and goes on with what is left, which the detailed route and sign-off then show.
+# Should a few wires still cross a partition, the router goes on with them after 20 rounds, and the detailed
+# route and sign-off show them.
 pin_access
 global_route -allow_congestion -congestion_iterations 20 \
   -congestion_report_file build/flow/chdec_cluster/5_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# NEIGHBOUR WIRES
+# The wires from one partition's nbe_ pins to the next one's nbw_ pins cross a channel without rows, so
+# repair leaves them alone: a buffer would be legalised into a strip, and its wires would climb the channel
+# to it. The partitions meet hold across them on their own.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -filter "name =~ nb*"]]
 
 # REPAIR
 repair_design
@@ -33,6 +40,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt
 
 # ANTENNAS
+# The feedthrough and neighbour wires, which repair left alone, may take diodes too.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas

@@ -10,8 +10,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # DETAILED ROUTE
-# Four rounds bound the run while global routing still overflows; violations left stand in sign-off.
-detailed_route -droute_end_iter 4 \
+detailed_route -droute_end_iter 30 \
   -output_drc build/flow/chdec_cluster/5_route_drc.rpt -verbose 1
 check_antennas
 

@@ -103,6 +103,13 @@ for mode in "${modes[@]}"; do
       awk -v delay="$tdo_delay" -v limit="$tdo_limit" 'BEGIN { exit !(delay > limit) }' \
         && fail "$mode $corner: tdo comes $tdo_delay ns after the falling edge of tck, over $tdo_limit ns"
     fi
+    if [ "$mode" = shift ] && [ "$top" = chdec_cluster ]; then
+      scan_control=$(sed -n 's/^FLAT SCAN_CONTROL \(-\?[0-9.e+]\+\)$/\1/p' "$log")
+      [ -n "$scan_control" ] || fail "$mode $corner: no test_mode and scan_en figure, see $log"
+      echo "$mode $corner: test_mode and scan_en free at the shift period, setup $scan_control ns"
+      awk -v slack="$scan_control" 'BEGIN { exit !(slack < 0) }' \
+        && fail "$mode $corner: test_mode or scan_en misses the shift period by $scan_control ns, see $out/$mode.$corner.scan_control"
+    fi
     [ "$unannotated" -eq 0 ] || fail "$mode $corner: $unannotated drivers have no parasitics, see $out/$mode.$corner.annotation"
     if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup > 1e6 || hold > 1e6) }'; then
       fail "$mode $corner: no constrained path"

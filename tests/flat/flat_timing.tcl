@@ -67,4 +67,18 @@ if {[llength [get_ports -quiet tdo]]} {
   }
   puts "FLAT TDO $launch [format %.4f [expr {$arrival - $edge}]]"
 }
+# SCAN CONTROL
+# Every sign-off mode holds test_mode and scan_en constant, so their own paths are timed here, in the shift
+# session with both pins free: at the 40 ns shift period and the tester's 20 ns budget, which is what the
+# flow's four-period multicycle on them stands for.
+if {$::env(SIGNOFF_MODE) eq "shift" && [llength [get_ports -quiet {test_mode scan_en}]] == 2} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set paths [find_timing_paths -from [get_ports {test_mode scan_en}] -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    error "no path from test_mode or scan_en with both free"
+  }
+  report_checks -from [get_ports {test_mode scan_en}] -path_delay max -format full_clock_expanded -digits 3 \
+    > $::env(REPORT).scan_control
+  puts "FLAT SCAN_CONTROL [format %.4f [expr {min(1e30, [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]])}]]"
+}
 puts "FLAT DONE"
