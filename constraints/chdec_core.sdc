@@ -37,13 +37,6 @@ if {$mode eq "shift"} {
   # Every flop takes its scan input during shift.
   set_case_analysis 1 [get_ports scan_en]
 }
-if {$mode eq "flow"} {
-  # The flow alone sees test_mode and scan_en free at the functional period. Both are static in func and
-  # mbist and change at the 40 ns shift period in shift, so their paths get four periods for setup while
-  # hold stays at the launch edge.
-  set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
-  set_multicycle_path 3 -hold -from [get_ports {test_mode scan_en}]
-}
 if {$mode eq "mbist"} {
   set bist_en_reg {}
   set nets [get_nets bist_en]
@@ -115,8 +108,13 @@ set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # SCAN
-set_input_delay {*}$outside -max $port_budget [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en scan_in*}]
+# In the flow, test_mode and scan_en take no budget outside and so have the whole functional period. That is
+# stricter than shift, where the tester's 20 ns leaves 20 ns inside, so no exception is needed.
+set test_budget [expr {$mode eq "flow" ? 0.0 : $port_budget}]
+set_input_delay {*}$outside -max $test_budget [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max $port_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $port_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 

@@ -38,10 +38,14 @@ proc connections {} {
 set before [connections]
 
 # REPAIR
+# On the first routed partition, sign-off's parasitics gave 10% more capacitance than these on the slowest
+# path (0.249 pF against 0.225 pF on its first net), which made it 0.75 ns slower. Slew and capacitance get
+# 20% margin here and setup 0.3 ns.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -skip_pin_swap
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 adopt_strays
 detailed_placement
 check_placement -verbose

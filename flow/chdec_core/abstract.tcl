@@ -35,3 +35,78 @@ write_timing_model -library_name chdec_core_$corner build/flow/chdec_core/chdec_
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/flow/chdec_core/chdec_core.lef
 }
+
+# ANTENNA AREAS
+# The abstract carries no antenna areas, so the top would see neither the gates behind an input pin nor the
+# driver behind an output, and could neither check nor repair the wires that it joins to them. Each pin gets
+# the gate area of every cell input on its net and the diffusion area of its drivers, from the cells' LEFs.
+proc lef_antenna_areas {files} {
+  set areas [dict create]
+  foreach path $files {
+    set file [open $path]
+    set macro ""
+    set pin ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind value]} {
+        if {![dict exists $areas $macro/$pin/$kind]} {
+          dict set areas $macro/$pin/$kind $value
+        }
+      }
+    }
+    close $file
+  }
+  return $areas
+}
+
+if {$corner eq "slow"} {
+  set lefs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef]
+  foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+    lappend lefs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef
+  }
+  set areas [lef_antenna_areas $lefs]
+  set pin_areas [dict create]
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $areas $key/GATE]} {
+        set gate [expr {$gate + [dict get $areas $key/GATE]}]
+      }
+      if {[dict exists $areas $key/DIFF]} {
+        set diff [expr {$diff + [dict get $areas $key/DIFF]}]
+      }
+    }
+    dict set pin_areas [$port getName] [list $gate $diff]
+  }
+  set file [open build/flow/chdec_core/chdec_core.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set pin ""
+  set annotated 0
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^(\s*)DIRECTION } $line -> indent] && [dict exists $pin_areas $pin]} {
+      lassign [dict get $pin_areas $pin] gate diff
+      if {$gate > 0} {
+        lappend out "${indent}ANTENNAMODEL OXIDE1 ;" [format "%sANTENNAGATEAREA %.4f ;" $indent $gate]
+      }
+      if {$diff > 0} {
+        lappend out [format "%sANTENNADIFFAREA %.4f ;" $indent $diff]
+      }
+      incr annotated
+      set pin ""
+    }
+  }
+  set file [open build/flow/chdec_core/chdec_core.lef w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "antenna areas on $annotated pins"
+}

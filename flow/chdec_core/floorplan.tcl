@@ -84,13 +84,14 @@ proc port_names {pattern} {
 }
 
 # Neighbour metrics face each other across the channels: bit i of nbe_ on the east edge sits at the height of
-# bit i of nbw_ on the west edge, centred on the forward metric memories.
+# bit i of nbw_ on the west edge, centred on the forward metric memories. Each pin is 0.8 um deep, so that its
+# Metal3 shape alone meets the layer's minimum area.
 set neighbour_pitch [expr {3 * 0.42}]
 set neighbour_y [expr {$fm1_y - [llength [port_names nbw_*]] / 2 * $neighbour_pitch}]
 foreach west [concat nbw_alpha_valid [port_names {nbw_alpha\[*}] nbw_beta_valid [port_names {nbw_beta\[*}]] {
   set east [string map {nbw_ nbe_} $west]
-  place_pin -pin_name $west -layer Metal3 -location [list 0 $neighbour_y] -pin_size {0.4 0.2} -force_to_die_boundary
-  place_pin -pin_name $east -layer Metal3 -location [list $die_width $neighbour_y] -pin_size {0.4 0.2} \
+  place_pin -pin_name $west -layer Metal3 -location [list 0 $neighbour_y] -pin_size {0.8 0.2} -force_to_die_boundary
+  place_pin -pin_name $east -layer Metal3 -location [list $die_width $neighbour_y] -pin_size {0.8 0.2} \
     -force_to_die_boundary
   set neighbour_y [expr {$neighbour_y + $neighbour_pitch}]
 }

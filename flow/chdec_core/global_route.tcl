@@ -18,22 +18,27 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# The port buffers crowd the pin window between the a priori memories, where the first pass leaves a
+# few hundred overflows, so the incremental passes also go on with congestion and leave the rest to the
+# detailed router; without that, each of them strips the clock nets' wide rules one at a time.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Hold is repaired after the tree and again on the routed database; with global-route parasitics each hold
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 10
+# Diodes go in on the routed database, in the ECO stage: repair_antennas reroutes incrementally with no way
+# to go on with congestion, and on the few hundred overflows above it strips the clock nets' wide rules one
+# at a time for over an hour.
 check_placement -verbose
-check_antennas
 
 # REPORTS
 estimate_parasitics -global_routing
