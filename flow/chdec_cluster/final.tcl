@@ -20,6 +20,16 @@ foreach net [$block getNets] {
   }
 }
 
+# NET NAMES
+# A net that bears an instance's name, as the split ties and the feedthrough buffers' nets do, is renamed,
+# since Verilog readers take the two for one identifier.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "renamed net [$net getName] to [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
 # CHECKS
 check_placement -verbose
 check_antennas
