@@ -20,8 +20,11 @@ view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.clear_layers()
+hidden = hide.split(",") if "hide" in globals() else []
 for source, colour in (("8/0@1", 0xc8c8c8), ("50/4@1", 0xd08080), ("67/0@1", 0x3070d0), ("126/0@1", 0xe0a020),
                        ("189/4@1", 0x000000)):
+    if source.split("@")[0] in hidden:
+        continue
     layer = pya.LayerPropertiesNode()
     layer.source = source
     layer.frame_color = colour

@@ -119,12 +119,32 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not run
      - 
      - 
+   * - top, runs A to G (outline, strips, clock, feedthroughs)
+     - global route
+     - -1.02 to -0.36 tree
+     - 
+     - 
+     - 66,668 to 1,794
+     - not run
+     - 
+     - 
+   * - top H
+     - GDS, whole sign-off
+     - hold -0.04 (sign-off, func); shift setup -0.43
+     - 
+     - -0.04 (sign-off)
+     - 0
+     - router 0; TopMetal1 short 1, antenna 62; DRC not finished (memory)
+     - 
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
 probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster_route_first.rst`` (the top's
-first global route). Sign-off figures of run I come from ``signoff run signoff/chdec_core.toml`` on commit
-f7be326.
+first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_signoff_first.rst`` (the top's
+first whole sign-off run), ``core_route_second.rst`` (partition run J). Sign-off figures of run I come from
+``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
+``signoff run signoff/chdec_cluster.toml`` on the flow of commit dcbaef2 with partition run I.
 
 The partition's cell counts at synthesis, which set ``WINDOW``:
 

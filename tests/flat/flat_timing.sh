@@ -94,7 +94,9 @@ for mode in "${modes[@]}"; do
     hold=$(sed -n 's/^FLAT HOLD \(-\?[0-9.]\+\)$/\1/p' "$log")
     unannotated=$(sed -n 's/^FLAT UNANNOTATED \([0-9]\+\)$/\1/p' "$log")
     [ -n "$setup" ] && [ -n "$hold" ] && [ -n "$unannotated" ] || fail "$mode $corner: unparsed report, see $log"
-    echo "$mode $corner: setup $setup ns, hold $hold ns, $unannotated drivers without parasitics"
+    dangling=$(sed -n 's/^FLAT DANGLING \([0-9]\+\)$/\1/p' "$log")
+    [ -n "$dangling" ] || fail "$mode $corner: unparsed report, see $log"
+    echo "$mode $corner: setup $setup ns, hold $hold ns, $unannotated drivers without parasitics ($dangling more drive no load)"
     if [ "$top" = chdec_cluster ]; then
       read -r tdo_edge tdo_delay <<< "$(sed -n 's/^FLAT TDO \(rise\|fall\) \(-\?[0-9.]\+\)$/\1 \2/p' "$log")"
       [ -n "${tdo_delay:-}" ] || fail "$mode $corner: no tdo figure, see $log"

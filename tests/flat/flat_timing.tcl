@@ -32,12 +32,27 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 # ANNOTATION
-report_parasitic_annotation > $::env(REPORT).annotation
+report_parasitic_annotation -report_unannotated > $::env(REPORT).annotation
 set annotation [read [open $::env(REPORT).annotation]]
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> none partly]} {
   error "report_parasitic_annotation gave no count"
 }
-puts "FLAT UNANNOTATED [expr {$none + $partly}]"
+# A driver whose net reaches no load has no wire to annotate, and is counted apart.
+set dangling 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "report_parasitic_annotation names $name, which the netlist lacks"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+                          ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+    incr dangling
+  }
+}
+puts "FLAT DANGLING $dangling"
+puts "FLAT UNANNOTATED [expr {$none + $partly - $dangling}]"
 
 # SLACK
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins} -digits 3 \
@@ -54,9 +69,10 @@ if {[llength [get_ports -quiet tdo]]} {
   set edge ""
   set arrival ""
   foreach line [split [read [open $::env(REPORT).tdo]] "\n"] {
-    if {$edge eq "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock tck \((rise|fall) edge\)} $line -> increment time sense]} {
+    # OpenSTA names a clock launched on its falling edge with a quote (tck' rise edge).
+    if {$edge eq "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock tck('?) \((rise|fall) edge\)} $line -> increment time inverted sense]} {
       set edge $time
-      set launch $sense
+      set launch [expr {$inverted eq "" ? $sense : ($sense eq "rise" ? "fall" : "rise")}]
     }
     if {$arrival eq "" && [regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> time]} {
       set arrival $time
@@ -70,15 +86,23 @@ if {[llength [get_ports -quiet tdo]]} {
 # SCAN CONTROL
 # Every sign-off mode holds test_mode and scan_en constant, so their own paths are timed here, in the shift
 # session with both pins free: at the 40 ns shift period and the tester's 20 ns budget, which is what the
-# flow's four-period multicycle on them stands for.
+# flow's four-period multicycle on them stands for. Only clk's registers count; the TAP's tck chain takes
+# scan_en against tck, which this session does not model.
 if {$::env(SIGNOFF_MODE) eq "shift" && [llength [get_ports -quiet {test_mode scan_en}]] == 2} {
   unset_case_analysis [get_ports {test_mode scan_en}]
-  set paths [find_timing_paths -from [get_ports {test_mode scan_en}] -path_delay max -group_path_count 1]
-  if {![llength $paths]} {
-    error "no path from test_mode or scan_en with both free"
+  set worst ""
+  foreach path [find_timing_paths -from [get_ports {test_mode scan_en}] -to [get_clocks clk] -path_delay max \
+                  -group_path_count 1] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  report_checks -from [get_ports {test_mode scan_en}] -path_delay max -format full_clock_expanded -digits 3 \
-    > $::env(REPORT).scan_control
-  puts "FLAT SCAN_CONTROL [format %.4f [expr {min(1e30, [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]])}]]"
+  if {$worst eq ""} {
+    error "no path from test_mode or scan_en to clk's registers with both free"
+  }
+  puts "FLAT SCAN_CONTROL [format %.4f [expr {$worst * 1e9}]]"
+  report_checks -from [get_ports {test_mode scan_en}] -to [get_clocks clk] -path_delay max \
+    -format full_clock_expanded -digits 3 > $::env(REPORT).scan_control
 }
 puts "FLAT DONE"

@@ -1,0 +1,47 @@
+=====================================
+Partition: second routed run (run J)
+=====================================
+
+Run J takes the partition from the floorplan to GDS again with the fixes that the sign-off run of run I
+called for (``core_route_first.rst``). We ran ``make -f flow/flow.mk flow-core-gds`` on four threads. The
+RTL and synthesis are those of run I.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - miss in run I
+     - change in run J
+   * - Metal5 VDD-VSS short at (70.0, 3.78) um and its LVS twin
+     - The Metal5 straps count the rails' nets from the lowest row and its orientation (``flow/grid.tcl``).
+   * - 24 Metal3 minimum-area misses at the nbe_ pins
+     - The neighbour pins are 0.8 x 0.2 um (0.16 um2 against 0.144).
+   * - slew of 61 ns on 4,986 RESET_B pins behind one tie cell
+     - Each tie net is split by place into nets of at most eight loads, each with its own tie cell (768 added).
+   * - 162 ports that meet logic with no buffer
+     - ``buffer_ports`` puts a buffer on every port (364 inputs, 213 outputs).
+   * - setup -0.97 ns where the flow read -0.23 ns
+     - The ECO repairs slew and capacitance with 20% margin and setup with 0.3 ns, since sign-off's
+       parasitics gave 10% more capacitance than the flow's on the slowest path (0.249 pF against 0.225 pF).
+   * - hold -0.13 ns on scan hops between clock leaves
+     - The ECO's hold margin is 0.1 ns (0.05 in run I).
+   * - flow mode's multicycle on test_mode and scan_en
+     - Removed. The flow gives both pins no budget outside, which is stricter than the shift mode.
+   * - no antenna areas in the views
+     - The partition's LEF view carries the gate and diffusion areas behind each pin.
+
+Global route. The port buffers crowd the pin window between the a priori memories, and the first pass left
+218 overflows there (run I: none). The incremental passes after repair then stripped the clock nets' wide
+rules one at a time for over 50 minutes, and so did ``repair_antennas``, which has no way to go on with
+congestion. Both incremental passes now go on with congestion, and diodes go in only in the ECO stage.
+
+Results so far. Global route ended with 218 overflows and, after repair, slack +0.05 ns (setup) and
+-1.20 ns (hold, repaired only in the ECO), at 76% utilization of the core area with the SRAMs. Detailed
+routing ran its 40 rounds in 77 minutes and left 11 violations (run I: none after 18 rounds, 42 minutes).
+The ECO read setup -0.20 ns and hold -0.82 ns on the flow's extraction. Its slew and capacitance repair with
+20% margin changed 10,799 nets, and hold repair added only 4 buffers before it stopped (RSZ-0064), so the
+hold misses stay. The ECO's detailed route was still running when this record was written: run J has no
+final database, GDS, views or sign-off run yet, and the top has not been built on it.
+
+Open. The hold repair that stops early, the router's 11 violations, and the margins: 20% on slew and
+capacitance touched far more nets than the misses of run I called for.
