@@ -3,7 +3,7 @@ Top: first whole sign-off run
 =============================
 
 We ran ``signoff run signoff/chdec_cluster.toml -j 6`` on run H of the top (``cluster_route_second.rst``),
-built from the flow of commit f569f5e with the final stage of dcbaef2 and with the views, netlist and GDS of
+built from the flow of commit f569f5e with the final stage of dc9c7b6 and with the views, netlist and GDS of
 partition run I. The first attempt stopped in Yosys on the final netlist (``Failed to detect width for
 identifier \tie_split_66``), since the split ties and the feedthrough buffers gave a net and an instance one
 name; the final stage now renames such nets. The own checks below ran on what this run left under

@@ -144,7 +144,7 @@ probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster
 first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_signoff_first.rst`` (the top's
 first whole sign-off run), ``core_route_second.rst`` (partition run J). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
-``signoff run signoff/chdec_cluster.toml`` on the flow of commit dcbaef2 with partition run I.
+``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I.
 
 The partition's cell counts at synthesis, which set ``WINDOW``:
 
