@@ -88,8 +88,8 @@ The flat-timing script first reported tdo 37 ns before the falling edge: it read
 OpenSTA names a launch on the falling edge ``tck'``. It also counted 46 drivers of nets without loads as
 unannotated. Both are fixed; with ``TDO_LIMIT=1.0`` the script fails as it should (tdo 2.75 ns, over 1.0 ns).
 
-A run of the DRC group alone (``--only drc -j 2``) was started after the whole run; its result is not in
-this record.
+A run of the DRC group alone (``--only drc -j 2``) was started after the whole run, and stopped at once with
+SIGNOFF ERROR: the pending list still held a placeholder for the drc row. It has not been run again.
 
 The top's slack at sign-off is close to what the flow predicted at global route (-0.74 ns): the feedthrough
 detours through the ends were repaired on their strip parts. Flat timing is worse than the top's own run

@@ -40,8 +40,10 @@ Results so far. Global route ended with 218 overflows and, after repair, slack +
 routing ran its 40 rounds in 77 minutes and left 11 violations (run I: none after 18 rounds, 42 minutes).
 The ECO read setup -0.20 ns and hold -0.82 ns on the flow's extraction. Its slew and capacitance repair with
 20% margin changed 10,799 nets, and hold repair added only 4 buffers before it stopped (RSZ-0064), so the
-hold misses stay. The ECO's detailed route was still running when this record was written: run J has no
-final database, GDS, views or sign-off run yet, and the top has not been built on it.
+hold misses stay. The ECO then stopped in its incremental global route (``GRT-0232 Routing congestion too
+high``), which runs without leave to go on with congestion, so run J has no ECO database, final database,
+GDS, views or sign-off run, and the top has not been built on it.
 
-Open. The hold repair that stops early, the router's 11 violations, and the margins: 20% on slew and
+Open. The ECO's incremental route must go on with congestion as the global-route stage's does; then the
+hold repair that stops early, the router's 11 violations, and the margins: 20% on slew and
 capacitance touched far more nets than the misses of run I called for.
