@@ -42,12 +42,32 @@ set before [connections]
 # path (0.249 pF against 0.225 pF on its first net), which made it 0.75 ns slower. Slew and capacitance get
 # 20% margin here and setup 0.3 ns.
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 adopt_strays
+
+# LEGALISATION
+# Only new and resized cells move: on run J, a free legalisation moved 48,707 cells by up to 262 um and
+# touched 10,799 nets for a few hundred new buffers.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # TOUCHED NETS
@@ -64,7 +84,9 @@ dict for {name pins} $after {
   }
 }
 puts "ECO touched nets: $touched"
-global_route -end_incremental
+# The pin window between the a priori memories keeps the global route's overflow, so this pass goes on
+# with congestion as that stage does (GRT-0232 on run J).
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
 detailed_route -droute_end_iter 40 \
