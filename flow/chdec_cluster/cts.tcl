@@ -10,6 +10,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # their own below the trunk.
 repair_clock_inverters
 source flow/chdec_cluster/clock_trunk.tcl
+# The test clock gets a tree of its own: left out of the list, its 97 sinks hung on the port's net.
+lappend tree_nets tck
 set cts_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
   -repair_clock_nets -dont_use_dummy_load}

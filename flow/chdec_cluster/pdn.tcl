@@ -45,6 +45,29 @@ foreach west [lrange $cores 0 2] east [lrange $cores 1 3] {
   lappend centres [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
 }
 lappend centres [expr {([[[lindex $cores 3] getBBox] xMax] + [[$block getDieArea] xMax]) / 2}]
+
+# STRIP STRAPS CLEAR OF THE TAP STRAPS
+# The strip straps keep their pitch from the core's edge and landed on tap straps of the other rail in three
+# places (a VDD to VSS short on run H). Strip shapes above Metal1 within 5 um of a tap strap go, vias
+# included; the Metal1 rails stay.
+set clear [expr {5 * $dbu}]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "Metal1"} continue
+      foreach centre $centres {
+        if {[$sbox xMax] > $centre - $gap / 2 - $strap - $clear && [$sbox xMin] < $centre + $gap / 2 + $strap + $clear} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "strip shapes removed beside tap straps: $removed"
+
 foreach net {VDD VSS} side {-1 1} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
   foreach centre $centres {
