@@ -94,7 +94,9 @@ detailed_route -droute_end_iter 40 \
 
 # ANTENNAS
 # Diodes go in where the routed wires break the ratio, and their nets are routed again, at most three times.
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+# The repair's own incremental route goes on with congestion too: without that it marks the guides
+# congested, and the detailed router then refuses them (DRT-0352 on run J).
+for {set round 0} {$round < 3 && [repair_antennas -allow_congestion]} {incr round} {
   detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
