@@ -41,7 +41,7 @@ include tests/checks.mk
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the whole sign-off run of each and our own checks on what
 # they leave. Every step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_LEVEL_RUN = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+SIGNOFF_LEVEL_RUN = signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
   echo $$? > build/signoff/$(1).rc; tail -3 build/signoff/$(1).log
 
 signoff:

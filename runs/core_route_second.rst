@@ -47,3 +47,38 @@ GDS, views or sign-off run, and the top has not been built on it.
 Open. The ECO's incremental route must go on with congestion as the global-route stage's does; then the
 hold repair that stops early, the router's 11 violations, and the margins: 20% on slew and
 capacitance touched far more nets than the misses of run I called for.
+
+Second ECO of run J
+===================
+
+We ran the ECO stage again on run J's routed database with three changes (commits ace734c and 6750d5f).
+
+- Legalisation moves only new and resized cells: every other placed cell is locked around
+  ``detailed_placement``. Touched nets fell from 10,799 to 3,686.
+- The incremental global route at the end of the repair goes on with congestion, as the global-route stage's
+  passes do.
+- ``repair_antennas`` is given ``-allow_congestion``. The first attempt of this ECO without it inserted 283
+  diodes after its detailed route and then stopped in the router: ``[ERROR DRT-0352] Input route guides are
+  congested.`` The repair's own incremental route had marked the guides congested. The global-route stage's
+  comment said that ``repair_antennas`` had no way to go on with congestion, which is wrong for this
+  OpenROAD. It is corrected after run J, which changes that stage's key by a comment alone; the stage
+  still leaves diodes to the ECO.
+
+The repair read setup -0.20 ns and hold -0.82 ns on the flow's extraction. Hold repair reported
+``RSZ-0032 Inserted 4 hold buffers`` with hold at -0.023 ns in its last row, and stopped with RSZ-0064;
+the resizer warned ``EST-0027 no estimated parasitics. Using wire load models``, so we do not know how much
+of the routed parasitics the repair saw, and the sign-off run will tell. The first detailed route ran its 40
+rounds in 24 minutes and left 12 violations. The first antenna round put in 283 diodes, and its reroute went
+from 8,281 violations to 23 by round 25 and held there to round 40 (59 minutes). The second round found 17
+antenna violations and stopped in legalisation:
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  ANTENNA_284
+   [INFO DPL-0035]  ANTENNA_288
+   [ERROR DPL-0036] Detailed placement failed.
+
+So run J still has no ECO database. The ECO as it stands costs about two hours for a few hundred diodes;
+the next run should put the diodes in before the detailed route, where the global-route stage has the room,
+and leave the ECO to timing.

@@ -137,14 +137,34 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; TopMetal1 short 1, antenna 62; DRC not finished (memory)
      - 
      - 
+   * - core J
+     - routed; ECO stopped (DPL-0036, second antenna round)
+     - +0.05 global route; -0.20 routed (flow)
+     - -3.75 routed (flow)
+     - -1.20 global route; -0.82 routed (flow)
+     - 218
+     - router 11; ECO 12, then 23 after the first antenna round
+     - 76% with SRAMs
+     - 
+   * - top I
+     - GDS, whole sign-off
+     - -0.41 (sign-off, func slow); shift -0.70
+     - 
+     - -0.03 (sign-off)
+     - 0
+     - router 0; antenna 1; DRC not finished (memory)
+     - 69% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
 probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster_route_first.rst`` (the top's
 first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_signoff_first.rst`` (the top's
-first whole sign-off run), ``core_route_second.rst`` (partition run J). Sign-off figures of run I come from
+first whole sign-off run), ``core_route_second.rst`` (partition run J and its ECO), ``cluster_run_i.rst`` (top run I and its
+sign-off run). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
-``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I.
+``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
+e214491 with partition run I.
 
 The partition's cell counts at synthesis, which set ``WINDOW``:
 

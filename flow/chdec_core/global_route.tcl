@@ -35,9 +35,8 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
 
 # ANTENNAS
-# Diodes go in on the routed database, in the ECO stage: repair_antennas reroutes incrementally with no way
-# to go on with congestion, and on the few hundred overflows above it strips the clock nets' wide rules one
-# at a time for over an hour.
+# Diodes go in on the routed database, in the ECO stage. Here, without -allow_congestion, repair_antennas
+# stripped the clock nets' wide rules one at a time for over an hour on the few hundred overflows above.
 check_placement -verbose
 
 # REPORTS
