@@ -9,6 +9,9 @@ if {[file exists flow/$level/regions.tcl]} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+if {[file exists flow/$level/eco_keep.tcl]} {
+  source flow/$level/eco_keep.tcl
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
@@ -93,10 +96,11 @@ detailed_route -droute_end_iter 40 \
   -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 
 # ANTENNAS
-# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most three times.
+# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most twice. Most
+# diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
 # The repair's own incremental route goes on with congestion too: without that it marks the guides
 # congested, and the detailed router then refuses them (DRT-0352 on run J).
-for {set round 0} {$round < 3 && [repair_antennas -allow_congestion]} {incr round} {
+for {set round 0} {$round < 2 && [repair_antennas -allow_congestion]} {incr round} {
   detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

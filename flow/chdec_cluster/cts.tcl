@@ -16,6 +16,54 @@ set cts_options {-sink_clustering_enable -sink_clustering_size 8 -sink_clusterin
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
   -repair_clock_nets -dont_use_dummy_load}
 clock_tree_synthesis -clk_nets $tree_nets {*}$cts_options
+
+# CLOCK FANOUT SPLIT
+# tck's sinks lie close together, so the builder left its upper levels unbuffered and its root drove 16
+# buffers on run I. A tree buffer with more than eight loads drives, instead, one buffer of its own kind per
+# eight loads, each at the middle of the loads that it takes over, which are grouped west to east.
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  }
+  if {[llength $loads] <= 8} continue
+  if {[llength [$net getBTerms]] || [llength $loads] > 64} {
+    error "clock fanout split: [$net getName] has [llength $loads] loads"
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "[$inst getName]_split_$group"
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    set x 0
+    set y 0
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split
+  }
+  puts "clock fanout split: [$net getName] from [llength $loads] loads to $groups buffers"
+}
+global_connect
 detailed_placement
 
 # CLOCK GROUP BALANCE

@@ -126,6 +126,10 @@ foreach strip [list $north $south] count [list $north_chains [expr {4 - $north_c
 }
 
 # TCK CHAIN
-# Falling-edge flops lead, so that every rising-edge flop after them shifts a whole tck cycle later.
-set path [concat [lsort -integer -index 0 $tck_falling] [lsort -integer -index 0 $tck_rising]]
+# The westmost rising-edge flop leads, then the falling-edge flops, then the other rising-edge flops. scan_in
+# and scan_out have 20 ns budgets against tck's rising edge, so a falling-edge flop at either end would have
+# no time left (shift setup -0.70 ns at the tdo flop on run I, which led with it). The falling-edge flops
+# then take each bit half a cycle after the lead, and the chain is one cycle shorter than its flop count.
+set tck_rising [lsort -integer -index 0 $tck_rising]
+set path [concat [lrange $tck_rising 0 0] [lsort -integer -index 0 $tck_falling] [lrange $tck_rising 1 end]]
 stitch 20 [lmap flop $path {lindex $flop 2}]

@@ -35,8 +35,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
 
 # ANTENNAS
-# Diodes go in on the routed database, in the ECO stage. Here, without -allow_congestion, repair_antennas
-# stripped the clock nets' wide rules one at a time for over an hour on the few hundred overflows above.
+# Diodes go in here, while the rows still have room; on run J they went in only after detailed routing, took
+# two hours for 283 diodes and then found no room (DPL-0036). The margin covers the routed wires coming out
+# longer than the guides. With congestion allowed, the repair neither strips the clock nets' wide rules nor
+# marks the guides congested.
+repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+check_antennas
 check_placement -verbose
 
 # REPORTS
