@@ -96,6 +96,12 @@ detailed_route -droute_end_iter 40 \
   -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 
 # ANTENNAS
+# Kept wires may take diodes too (ODB-0373 on the top's first ECO).
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
 # Diodes go in where the routed wires break the ratio, and their nets are routed again, at most twice. Most
 # diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
 # The repair's own incremental route goes on with congestion too: without that it marks the guides

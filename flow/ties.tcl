@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
       } else {
         set name "tie_split_$tie_count"
         set tie [odb::dbInst_create $block $master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm [[$iterm getMTerm] getName]] connect $tie_net
         incr tie_count
       }

@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set name "[$inst getName]_split_$group"
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     set x 0
     set y 0

@@ -118,7 +118,7 @@ foreach entry [lsort -integer -index 0 $crossing] {
     $inst setPlacementStatus PLACED
   }
   set channel_net [odb::dbNet_create $block feed_${count}_channel]
-  set far_net [odb::dbNet_create $block feed_${count}_far]
+  set far_net [odb::dbNet_create $block feed_${count}_far_net]
   [$near findITerm A] connect $net
   [$near findITerm X] connect $channel_net
   [$far findITerm A] connect $channel_net
