@@ -9,16 +9,16 @@ if {[file exists flow/$level/regions.tcl]} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-if {[file exists flow/$level/eco_keep.tcl]} {
-  source flow/$level/eco_keep.tcl
-}
+source flow/$level/eco_settings.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
 # PARASITICS
-# The routed wires come extracted with the flow's own rules, one set for both corners.
-read_spef -corner slow build/flow/$level/5_route.spef
-read_spef -corner fast build/flow/$level/5_route.spef
+# The repair works on global-route parasitics, with the level's layer adjustments. With the extracted ones
+# it sized each new net as if it had no wire (EST-0027), and put a sg13g2_buf_1 on 755 fF on the top's first
+# ECO; the resizer cannot mix the two (EST-0104). The margins below cover the difference.
+global_route -allow_congestion -congestion_iterations 20
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -41,9 +41,9 @@ proc connections {} {
 set before [connections]
 
 # REPAIR
-# On the first routed partition, sign-off's parasitics gave 10% more capacitance than these on the slowest
-# path (0.249 pF against 0.225 pF on its first net), which made it 0.75 ns slower. Slew and capacitance get
-# 20% margin here and setup 0.3 ns.
+# On the first routed partition, sign-off's parasitics gave 10% more capacitance than the flow's on the
+# slowest path (0.249 pF against 0.225 pF on its first net), which made it 0.75 ns slower. Slew and
+# capacitance get 20% margin here, and setup the level's margin.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 adopt_strays
 

@@ -78,13 +78,9 @@ $(FLOW_CORE)/5_route.odb: $(FLOW_CORE)/5_route.key
 
 # PARTITION DATABASE AND GDS
 # PARTITION ECO
-# The last timing misses are repaired on the routed database, with its own extracted parasitics, and only
-# the touched nets are routed again.
-$(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
-$(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
-	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
-
-$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
+# The last timing misses are repaired on the routed database, and only the touched nets are routed again.
+$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+  $(FLOW_CORE)/5_route.odb
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
 $(FLOW_CORE)/5_eco.odb: $(FLOW_CORE)/5_eco.key
@@ -254,13 +250,9 @@ $(FLOW_CLUSTER)/5_route.odb: $(FLOW_CLUSTER)/5_route.key
 
 # TOP ECO
 # As in the partition: the port paths' setup and hold and the capacitance and slew misses are repaired on the
-# routed database with its own extracted parasitics, and only the touched nets are routed again.
-$(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
-$(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
-	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
-
-$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_keep.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
-  $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
+# routed database, and only the touched nets are routed again.
+$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
+  constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb
 
 $(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key

@@ -1,0 +1,16 @@
+# CHANNEL WIRES
+# The neighbour wires and the feedthroughs' channel wires cross channels without rows, so the ECO leaves
+# them alone as global routing does: a buffer on one would be legalised into a strip.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -filter "name =~ nb*"]]
+set_dont_touch [get_nets feed_*_channel]
+
+# LAYER ADJUSTMENTS
+# As at global route, so that the repair sees the same estimates.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# SETUP MARGIN
+# On run I, sign-off found -0.41 ns where the flow's own extraction gave +0.14 ns on u_core0/ld_wdata[59], a
+# path through two feedthroughs with about 2.5 pF of wire; every cell on it was a few per cent slower.
+set setup_margin 0.6
