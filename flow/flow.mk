@@ -249,14 +249,17 @@ $(FLOW_CLUSTER)/5_route.odb: $(FLOW_CLUSTER)/5_route.key
 	$(call openroad_stage,flow/chdec_cluster/route.tcl,$(FLOW_CLUSTER)/5_route.log)
 
 # TOP ECO
-# As in the partition: the port paths' setup and hold and the capacitance and slew misses are repaired on the
-# routed database, and only the touched nets are routed again.
-$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
-  constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb
+# The port paths' setup and hold and the capacitance and slew misses are repaired on the routed database with
+# its own extracted parasitics, and only the touched nets are routed again.
+$(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
+$(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
+	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
 
-$(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
+$(FLOW_CLUSTER)/5_eco.key: flow/chdec_cluster/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
+  constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
+
 $(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
-	$(call openroad_stage,flow/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
+	$(call openroad_stage,flow/chdec_cluster/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
 
 # TOP DATABASE AND GDS
 $(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \

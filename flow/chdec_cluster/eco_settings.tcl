@@ -5,7 +5,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -
 set_dont_touch [get_nets feed_*_channel]
 
 # LAYER ADJUSTMENTS
-# As at global route, so that the repair sees the same estimates.
+# As at global route, for the incremental routes.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1

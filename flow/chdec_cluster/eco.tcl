@@ -1,0 +1,121 @@
+set_thread_count 4
+read_db build/flow/chdec_cluster/5_route.odb
+source flow/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/chdec_cluster.sdc
+source flow/chdec_cluster/eco_settings.tcl
+# The resizer sizes each new net here as if it had no wire (EST-0027), and put a sg13g2_buf_1 on 755 fF on
+# the first try, so new buffers start at sg13g2_buf_8.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set block [ord::get_db_block]
+
+# PARASITICS
+# Unlike the partition's ECO, this one repairs on the routed wires extracted with the flow's own rules: global
+# routing does nothing on the top's routed database, and the resizer then stops on its estimate (EST-0104).
+read_spef -corner slow build/flow/chdec_cluster/5_route.spef
+read_spef -corner fast build/flow/chdec_cluster/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CONNECTIONS BEFORE
+# Each net is described by its pins and their cells' places, so that a net touched by the repair is found.
+proc connections {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set before [connections]
+
+# REPAIR
+# Slew and capacitance get 20% margin, as in the partition's ECO, and setup the top's margin.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+
+# LEGALISATION
+# Only new and resized cells move: on partition run J, a free legalisation moved 48,707 cells by up to 262 um and
+# touched 10,799 nets for a few hundred new buffers.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# Wires of every net whose pins changed are removed, so that the router draws them afresh.
+set after [connections]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "ECO touched nets: $touched"
+# The pin window between the a priori memories keeps the global route's overflow, so this pass goes on
+# with congestion as that stage does (GRT-0232 on partition run J).
+global_route -end_incremental -allow_congestion
+
+# DETAILED ROUTE
+detailed_route -droute_end_iter 40 \
+  -output_drc build/flow/chdec_cluster/5_eco_drc.rpt -verbose 1
+
+# ANTENNAS
+# Kept wires may take diodes too (ODB-0373 on the top's first ECO).
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most twice. Most
+# diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
+# The repair's own incremental route goes on with congestion too: without that it marks the guides
+# congested, and the detailed router then refuses them (DRT-0352 on partition run J).
+for {set round 0} {$round < 2 && [repair_antennas -allow_congestion]} {incr round} {
+  detailed_route -droute_end_iter 40 -output_drc build/flow/chdec_cluster/5_eco_drc.rpt -verbose 1
+}
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_antennas
+write_db build/flow/chdec_cluster/5_eco.odb
+
+# REPORTS
+# Extraction comes after the database is written, since it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef build/flow/chdec_cluster/5_eco.spef
+read_spef -corner slow build/flow/chdec_cluster/5_eco.spef
+read_spef -corner fast build/flow/chdec_cluster/5_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_design_area
