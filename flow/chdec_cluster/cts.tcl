@@ -21,48 +21,49 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$cts_options
 # tck's sinks lie close together, so the builder left its upper levels unbuffered and its root drove 16
 # buffers on run I. A tree buffer with more than eight loads drives, instead, one buffer of its own kind per
 # eight loads, each at the middle of the loads that it takes over, which are grouped west to east.
-set block [ord::get_db_block]
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $output} continue
-    lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-  }
-  if {[llength $loads] <= 8} continue
-  if {[llength [$net getBTerms]] || [llength $loads] > 64} {
-    error "clock fanout split: [$net getName] has [llength $loads] loads"
-  }
-  set groups [expr {int(ceil([llength $loads] / 8.0))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  set loads [lsort -integer -index 0 $loads]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name "[$inst getName]_split_$group"
-    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    set x 0
-    set y 0
-    foreach member $members {
-      set iterm [lindex $member 1]
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      $iterm disconnect
-      $iterm connect $branch
+proc split_clock_fanout {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
     }
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    incr split
+    if {[llength $loads] <= 8} continue
+    if {[llength [$net getBTerms]] || [llength $loads] > 64} {
+      error "clock fanout split: [$net getName] has [llength $loads] loads"
+    }
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[$inst getName]_split_$group"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      set x 0
+      set y 0
+      foreach member $members {
+        set iterm [lindex $member 1]
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    puts "clock fanout split: [$net getName] from [llength $loads] loads to $groups buffers"
   }
-  puts "clock fanout split: [$net getName] from [llength $loads] loads to $groups buffers"
 }
+split_clock_fanout
 global_connect
 detailed_placement
 
