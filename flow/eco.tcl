@@ -2,23 +2,21 @@ set_thread_count 4
 set level $::env(LEVEL)
 read_db build/flow/$level/5_route.odb
 source flow/libraries.tcl
-if {[file exists flow/$level/regions.tcl]} {
-  source flow/$level/regions.tcl
-} else {
-  proc adopt_strays {} {}
-}
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source flow/$level/eco_settings.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The resizer sizes each new net here as if it had no wire (EST-0027), and put a sg13g2_buf_1 on 755 fF on
+# the top's first trial, so new buffers start at sg13g2_buf_8.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set block [ord::get_db_block]
 
 # PARASITICS
-# The repair works on global-route parasitics, with the level's layer adjustments. With the extracted ones
-# it sized each new net as if it had no wire (EST-0027), and put a sg13g2_buf_1 on 755 fF on the top's first
-# ECO; the resizer cannot mix the two (EST-0104). The margins below cover the difference.
-global_route -allow_congestion -congestion_iterations 20
-estimate_parasitics -global_routing
+# The repair works on the routed wires extracted with the flow's own rules. Global-route parasitics fail at
+# both levels: global routing does nothing on the top's routed database, and the resizer then stops on its
+# estimate (EST-0104); on partition run K, hold repair on them legalised the whole block in every pass and
+# touched 10,114 nets.
+read_spef -corner slow build/flow/$level/5_route.spef
+read_spef -corner fast build/flow/$level/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -53,11 +51,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
-adopt_strays
 
 # LEGALISATION
-# Only new and resized cells move: on run J, a free legalisation moved 48,707 cells by up to 262 um and
-# touched 10,799 nets for a few hundred new buffers.
+# Only new and resized cells move: on partition run J, a free legalisation moved 48,707 cells by up to
+# 262 um and touched 10,799 nets for a few hundred new buffers.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -88,7 +85,7 @@ dict for {name pins} $after {
 }
 puts "ECO touched nets: $touched"
 # The pin window between the a priori memories keeps the global route's overflow, so this pass goes on
-# with congestion as that stage does (GRT-0232 on run J).
+# with congestion as that stage does (GRT-0232 on partition run J).
 global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
@@ -105,7 +102,7 @@ foreach net [$block getNets] {
 # Diodes go in where the routed wires break the ratio, and their nets are routed again, at most twice. Most
 # diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
 # The repair's own incremental route goes on with congestion too: without that it marks the guides
-# congested, and the detailed router then refuses them (DRT-0352 on run J).
+# congested, and the detailed router then refuses them (DRT-0352 on partition run J).
 for {set round 0} {$round < 2 && [repair_antennas -allow_congestion]} {incr round} {
   detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 }

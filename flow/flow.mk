@@ -78,9 +78,14 @@ $(FLOW_CORE)/5_route.odb: $(FLOW_CORE)/5_route.key
 
 # PARTITION DATABASE AND GDS
 # PARTITION ECO
-# The last timing misses are repaired on the routed database, and only the touched nets are routed again.
+# The last timing misses are repaired on the routed database, with its own extracted parasitics, and only
+# the touched nets are routed again.
+$(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
+$(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
+	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
+
 $(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/libraries.tcl constraints/chdec_core.sdc \
-  $(FLOW_CORE)/5_route.odb
+  $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
 $(FLOW_CORE)/5_eco.odb: $(FLOW_CORE)/5_eco.key
@@ -255,11 +260,12 @@ $(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
 
-$(FLOW_CLUSTER)/5_eco.key: flow/chdec_cluster/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
+$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
 
+$(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
-	$(call openroad_stage,flow/chdec_cluster/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
+	$(call openroad_stage,flow/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
 
 # TOP DATABASE AND GDS
 $(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
