@@ -155,16 +155,35 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; antenna 1; DRC not finished (memory)
      - 69% of the strips
      - 
+   * - core K
+     - routed; two ECOs stopped by us in their reroutes
+     - -0.29 global route
+     - -3.97 global route
+     - -1.20 global route
+     - 218
+     - router 40, antenna 23 nets; ECO 179 and 40 when stopped
+     - 76% with SRAMs
+     - 
+   * - top J
+     - GDS after ECO; sign-off of timing, antenna, routing and IR
+     - +0.36 (sign-off, every mode)
+     - 0
+     - +0.09 (sign-off)
+     - 0
+     - router 0; antenna 0; DRC not run
+     - 69% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
 probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster_route_first.rst`` (the top's
 first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_signoff_first.rst`` (the top's
 first whole sign-off run), ``core_route_second.rst`` (partition run J and its ECO), ``cluster_run_i.rst`` (top run I and its
-sign-off run). Sign-off figures of run I come from
+sign-off run), ``core_route_third.rst`` (partition run K) and ``cluster_run_j.rst`` (top run J, its ECO
+trials and its partial sign-off run). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
-e214491 with partition run I.
+e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
 
 The partition's cell counts at synthesis, which set ``WINDOW``:
 
