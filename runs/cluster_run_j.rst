@@ -134,3 +134,6 @@ gave its first figures: the wells and front decks are clean; the back deck repor
 metal1_pin_Offgrid and 5,159 M2.b, all inside the four partition instances, the M2.b on one line at
 partition y = 782.5 um; the maximal deck was killed by the kernel at 43 GB resident while only 6 GB else
 was in use, so it cannot run on the top's GDS on this 47 GB machine.
+
+Our scan shift check (``make scan-shift``) on run J's final netlist, with partition run I's, passes: all
+26,482 scan flops on 21 chains, the tck chain's 97 flops with a latency of 96 cycles.
