@@ -137,3 +137,5 @@ was in use, so it cannot run on the top's GDS on this 47 GB machine.
 
 Our scan shift check (``make scan-shift``) on run J's final netlist, with partition run I's, passes: all
 26,482 scan flops on 21 chains, the tck chain's 97 flops with a latency of 96 cycles.
+
+Our four-state reset check (``make reset4``) on the same netlists passes as well.
