@@ -59,5 +59,13 @@ sg13g2_buf_8, we ran the ECO stage once more on run K's routed database.
   ended at +0.20 ns on its own estimate, short of the 0.3 ns margin (RSZ-0062); hold repair found 1,548
   endpoints and put in 377 hold buffers, reaching its 0.1 ns margin (+1.9% area), where run J's second ECO
   had stopped after 4.
-- 3,844 nets were touched. Their reroute went 15,600, 3,639, 3,558, 58 and then 44 to 40 violations, where
-  it stood from round 7 on at about three minutes a round.
+- 3,844 nets were touched. Their reroute went 15,600, 3,639, 3,558, 58 and then 44 to 40 violations by
+  round 7, and ended its 40 rounds at 31 (the rounds shortened to seconds from about round 12).
+- The first antenna round put in 114 diodes, and the reroute of their nets stood at 63 violations in its
+  third round when the session had to land. The stage was still running then, so run K has no ECO
+  database, GDS, views or sign-off run, and the partition flow has still not reached GDS through ``make``.
+
+What the third ECO decided: on extracted parasitics with a floor of sg13g2_buf_8, hold repair reaches its
+margin without moving the block, and the reroute of a few thousand touched nets converges to a few dozen
+violations. The diodes are the cost that remains: 126 at global route did not stop 23 routed nets and the
+ECO's own new wires from breaking the ratio, and each antenna round reroutes for as long as the first.

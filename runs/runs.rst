@@ -156,12 +156,12 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 69% of the strips
      - 
    * - core K
-     - routed; two ECOs stopped by us in their reroutes
+     - routed; ECO not finished
      - -0.29 global route
      - -3.97 global route
      - -1.20 global route
      - 218
-     - router 40, antenna 23 nets; ECO 179 and 40 when stopped
+     - router 40, antenna 23 nets; ECO 179 when stopped, then 31 and 63 after 114 diodes at landing
      - 76% with SRAMs
      - 
    * - top J
