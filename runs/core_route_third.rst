@@ -61,8 +61,8 @@ sg13g2_buf_8, we ran the ECO stage once more on run K's routed database.
   had stopped after 4.
 - 3,844 nets were touched. Their reroute went 15,600, 3,639, 3,558, 58 and then 44 to 40 violations by
   round 7, and ended its 40 rounds at 31 (the rounds shortened to seconds from about round 12).
-- The first antenna round put in 114 diodes, and the reroute of their nets stood at 63 violations in its
-  third round when the session had to land. The stage was still running then, so run K has no ECO
+- The first antenna round put in 114 diodes, and the reroute of their nets stood at 63 violations after
+  five rounds when the session had to land. The stage was still running then, so run K has no ECO
   database, GDS, views or sign-off run, and the partition flow has still not reached GDS through ``make``.
 
 What the third ECO decided: on extracted parasitics with a floor of sg13g2_buf_8, hold repair reaches its
