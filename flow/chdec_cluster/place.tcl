@@ -54,6 +54,11 @@ source flow/chdec_cluster/scan_chains.tcl
 
 source flow/ties.tcl
 
+# PORT BUFFERS
+# Each output port gets a buffer of its own, after the chains have taken their scan_out ports, so that no
+# port meets a register or a partition pin directly.
+buffer_ports -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
