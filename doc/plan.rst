@@ -386,9 +386,15 @@ Power grid and IR drop
 
 Signals use Metal1 to Metal5 at both levels, the grids Metal5 and TopMetal1, and TopMetal2 belongs to the
 chip. Each core has Metal1 followpins, Metal5 horizontal straps that also cross the SRAMs and join their
-Metal4 supply pins, TopMetal1 vertical straps and wide TopMetal1 straps along its east and west edges. The
-top has TopMetal1 straps in the three channels and at both ends, Metal5 stubs to the partitions' pins and its
-own grid in the strips. VDD and VSS each enter at five taps where the chip's TopMetal2 trunks cross the top's
+Metal4 supply pins, TopMetal1 vertical straps and wide TopMetal1 straps along its east and west edges. Its
+supply pins are the Metal5 straps' ends on both side edges, along the full height. The top has TopMetal1
+straps in the three channels and at both ends, Metal5 stubs to the partitions' pins and its own grid in the
+strips.
+
+The architecture put the partition's supply pins in a band of about 200 um at the taps' height. On top run J
+the south strip then drew its current 560 um down the 12 um tap straps alone, and the middle VDD strap
+dropped 8.0 mV by itself, more than the top's 7.2 mV share. Along the full height, the partitions' 30 um edge
+straps carry that current beside the tap straps, so we deviate from the architecture here. VDD and VSS each enter at five taps where the chip's TopMetal2 trunks cross the top's
 TopMetal1 straps.
 
 Static drops of the two levels add, and their sum must stay within 2% at 1.25 times the peak-load power. We

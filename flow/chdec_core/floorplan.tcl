@@ -56,12 +56,13 @@ set llr_y [expr {$row * floor(($die_height - $row - $height(u_llr_ram)) / $row)}
 place_macro -macro_name [$memory(u_llr_ram) getName] -location [list $centre_x $llr_y] -orientation R0
 
 # FM0 (pins down) and FM1 (mirrored, pins up) stand back to back in the middle, with equal logic bands above
-# and below the pair.
+# and below the pair. A row between them keeps their Metal2 apart: abutted, the SRAMs' own Metal2 shapes 25 nm
+# inside each outline stood 0.05 um apart (M2.b, 1,288 markers a partition in the top's DRC of run I).
 set band_bottom [expr {$ap_y + $height(u_ap_even_ram)}]
 set band_top $llr_y
-set pair_height [expr {$height(u_fm0_ram) + $height(u_fm1_ram)}]
+set pair_height [expr {$height(u_fm0_ram) + $row + $height(u_fm1_ram)}]
 set fm0_y [expr {$row * round(($band_bottom + ($band_top - $band_bottom - $pair_height) / 2) / $row)}]
-set fm1_y [expr {$fm0_y + $height(u_fm0_ram)}]
+set fm1_y [expr {$fm0_y + $height(u_fm0_ram) + $row}]
 place_macro -macro_name [$memory(u_fm0_ram) getName] -location [list $centre_x $fm0_y] -orientation R0
 place_macro -macro_name [$memory(u_fm1_ram) getName] -location [list $centre_x $fm1_y] -orientation MX
 foreach name [array names memory] {

@@ -54,11 +54,9 @@ add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # SUPPLY PINS
-# The top reaches the partition only in a band 200 um high round the height of its supply taps, the middle of
-# the cluster, which lies 42.5 um below the middle of the partition. The Metal5 straps' ends in that band on
-# both side edges are the supply pins.
-set band_centre [expr {round(($die_height / 2 - 42.5) * $dbu)}]
-set band_half [expr {100 * $dbu}]
+# The Metal5 straps' ends on both side edges, along the full height, are the supply pins. With pins only in a
+# band at the taps' height (run J), the top's south strip drew its current 560 um down the 12 um tap straps
+# alone; along the full height, the 30 um edge straps here share that current.
 set pin_length [expr {2 * $dbu}]
 foreach net {VDD VSS} kind {POWER GROUND} {
   set supply [$block findNet $net]
@@ -71,7 +69,6 @@ foreach net {VDD VSS} kind {POWER GROUND} {
   foreach swire [$supply getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
-      if {abs(([$wire yMin] + [$wire yMax]) / 2 - $band_centre) > $band_half} continue
       foreach edge [list 0 $die_right] {
         if {[$wire xMin] > $edge || [$wire xMax] < $edge} continue
         set x0 [expr {$edge == 0 ? 0 : $die_right - $pin_length}]

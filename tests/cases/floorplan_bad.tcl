@@ -1,12 +1,19 @@
 read_db build/flow/chdec_core/3_place.odb
 
 # FAULTS
-# FM1 turned to R0 and one neighbour pin moved to the north edge; the floorplan check must fail on this copy.
+# FM1 turned to R0 and abutted on FM0, and one neighbour pin moved to the north edge; the floorplan check must
+# fail on this copy.
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match u_fm0_ram/* [$inst getName]]} {
+    set fm0_top [[$inst getBBox] yMax]
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match u_fm1_ram/* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setLocation [lindex [$inst getLocation] 0] $fm0_top
     $inst setPlacementStatus FIRM
   }
 }

@@ -76,8 +76,11 @@ judge pin_window [expr {$window >= 60.0}] [format "%.1f um between the a priori 
 set north_gap [expr {$die_height - [microns [$box(u_llr_ram) yMax]]}]
 # The rows stop one row short of the edge, so the memory stands within two rows of it.
 judge llr_north [expr {$north_gap < 2 * 3.78}] [format "%.2f um below the north edge, under 7.56" $north_gap]
-judge fm_back_to_back [expr {[$box(u_fm0_ram) yMax] == [$box(u_fm1_ram) yMin] && [$box(u_fm0_ram) xMin] == [$box(u_fm1_ram) xMin]}] \
-  [format "FM0 top %.2f, FM1 bottom %.2f" [microns [$box(u_fm0_ram) yMax]] [microns [$box(u_fm1_ram) yMin]]]
+# FM1 stands one row above FM0: abutted, their own Metal2 breaks M2.b.
+set fm_gap [microns [expr {[$box(u_fm1_ram) yMin] - [$box(u_fm0_ram) yMax]}]]
+judge fm_back_to_back [expr {$fm_gap >= 1.0 && $fm_gap <= 2 * 3.78 && [$box(u_fm0_ram) xMin] == [$box(u_fm1_ram) xMin]}] \
+  [format "FM0 top %.2f, FM1 bottom %.2f, %.2f um apart, 1 to 7.56" [microns [$box(u_fm0_ram) yMax]] \
+  [microns [$box(u_fm1_ram) yMin]] $fm_gap]
 
 # CHANNELS
 # Each SRAM pin row faces a channel of at least 30 um, and the side edges keep 30 um clear beside the
@@ -165,8 +168,7 @@ foreach bterm [$block getBTerms] {
 judge neighbour_pins_face [expr {[llength $unmatched] == 0}] "unmatched: [lrange $unmatched 0 9]"
 
 # SUPPLY PINS
-# Metal5 straps' ends on the side edges, within 100 um of the height of the top's taps.
-set band_centre [expr {$die_height / 2 - 42.5}]
+# Metal5 straps' ends on the side edges, along the full height.
 set supply_faults {}
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
@@ -178,7 +180,7 @@ foreach net {VDD VSS} {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-      if {[[$pin_box getTechLayer] getName] ne "Metal5" || abs($y - $band_centre) > 100.0} {
+      if {[[$pin_box getTechLayer] getName] ne "Metal5" || ([$pin_box xMin] != [$die xMin] && [$pin_box xMax] != [$die xMax])} {
         lappend supply_faults [format "%s pin at %.1f um on %s" $net $y [[$pin_box getTechLayer] getName]]
       }
       lappend sides_seen [expr {[$pin_box xMin] == [$die xMin] ? "west" : "east"}]
