@@ -44,6 +44,39 @@ foreach net {VDD VSS} inner {1 34} {
 source flow/grid.tcl
 draw_metal5_straps 4.0 10 0.0 $die_width 0.0 $die_height
 
+# SRAM SUPPLY PINS
+# An SRAM supply pin that no Metal5 strap of its net crosses gets a 4 um strap of its own across the SRAM, at
+# the pin's middle. FM1's VDDARRAY! pins, 18.9 um high along its south edge, lie between two VDD straps now
+# that FM1 stands a row above FM0; abutted, they had joined FM0's.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set half [expr {2 * $dbu}]
+set margin [expr {1 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set crossed 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal5"} continue
+        if {[$wire yMin] <= [$pin yMax] - $margin && [$wire yMax] >= [$pin yMin] + $margin
+            && [$wire xMin] < [$pin xMax] && [$wire xMax] > [$pin xMin]} {
+          set crossed 1
+        }
+      }
+    }
+    if {$crossed} continue
+    # On the 5 nm grid, or pdngen puts no via on it.
+    set centre [expr {10 * round(([$pin yMin] + [$pin yMax]) / 20.0)}]
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $metal5 [$box xMin] [expr {$centre - $half}] [$box xMax] [expr {$centre + $half}] STRIPE
+    puts "SRAM strap [$net getName] for [$inst getName]/[[$iterm getMTerm] getName] at [expr {$centre / double($dbu)}] um"
+  }
+}
+
 # JOINS
 # Vias from the Metal5 straps down to the SRAMs' VDD!, VDDARRAY! and VSS! pins on Metal4 and up to the
 # TopMetal1 straps.
