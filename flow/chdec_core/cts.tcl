@@ -27,7 +27,9 @@ report_clock_min_period
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
-detailed_placement
+# Hold buffers crowd the 19 um bands under the a priori memories, and on run L two cells there found no
+# site within the default reach (DPL-0036); they may go as far as the pin window.
+detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 
 # REPORTS
