@@ -23,14 +23,16 @@ report_worst_slack -min
 # detailed router; without that, each of them strips the clock nets' wide rules one at a time.
 repair_design
 global_route -start_incremental
-detailed_placement
+# The bands under the a priori memories are full after the tree's hold repair; on run L nine tie cells in
+# the south-west corner found no site within the default reach (DPL-0036).
+detailed_placement -max_displacement {2000 200}
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Hold is repaired after the tree and again on the routed database; with global-route parasitics each hold
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 200}
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
 
