@@ -41,7 +41,15 @@ global_route -end_incremental -allow_congestion \
 # two hours for 283 diodes and then found no room (DPL-0036). The margin covers the routed wires coming out
 # longer than the guides. With congestion allowed, the repair neither strips the clock nets' wide rules nor
 # marks the guides congested.
-repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion
+# The repair legalises its diodes within the default reach, and on run L a tie cell in the full band under
+# the even a priori memory found no site (DPL-0036). The cells are then legalised with a longer reach, and
+# the nets whose cells moved are routed again.
+if {[catch {repair_antennas -iterations 3 -ratio_margin 10 -allow_congestion} message]} {
+  puts "repair_antennas stopped: $message"
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 200}
+  global_route -end_incremental -allow_congestion
+}
 check_antennas
 check_placement -verbose
 
