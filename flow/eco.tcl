@@ -103,7 +103,38 @@ foreach net [$block getNets] {
 # diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
 # The repair's own incremental route goes on with congestion too: without that it marks the guides
 # congested, and the detailed router then refuses them (DRT-0352 on partition run J).
-for {set round 0} {$round < 2 && [repair_antennas -allow_congestion]} {incr round} {
+# The repair legalises its diodes within the default reach, which a full band under an a priori memory can
+# refuse (DPL-0036 at partition run L's global route). The cells are then legalised with a longer reach, and
+# the wires of every net on a cell that moved go, so that the router draws them afresh.
+proc antenna_round {} {
+  set block [ord::get_db_block]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  if {![catch {repair_antennas -allow_congestion} found]} {
+    return $found
+  }
+  puts "repair_antennas stopped: $found"
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 200}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "cells new or moved after the antenna repair: $moved"
+  global_route -end_incremental -allow_congestion
+  return 1
+}
+for {set round 0} {$round < 2 && [antenna_round]} {incr round} {
   detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
