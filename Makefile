@@ -63,5 +63,5 @@ signoff:
 
 # CI
 # CI stops the partition at placement, so the top's early run reads the partition's placed views.
-test: model-test bench mutants flow-core-ci
+test: model-test test-pins bench mutants flow-core-ci
 	$(MAKE) signoff-early-cluster CORE_VIEW_STAGE=3_place

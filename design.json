@@ -66,6 +66,7 @@
   "bench": {
     "top": "chdec_tb",
     "files": [
+      "tb/chdec_test_pin_check.sv",
       "tb/chdec_tb.sv"
     ],
     "inc": [],

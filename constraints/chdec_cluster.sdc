@@ -55,7 +55,7 @@ if {$mode eq "flow"} {
   # The flow alone sees test_mode and scan_en free at the functional period. Both are static in func and
   # mbist and change at the 40 ns shift period in shift, so their paths get four periods for setup while
   # hold stays at the launch edge. Their fan-out reaches every register of the cluster, and at one period
-  # its buffer tree alone misses by several ns.
+  # its buffer tree alone misses by several ns. The bench checks the premise (tb/chdec_test_pin_check.sv).
   set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
   set_multicycle_path 3 -hold -from [get_ports {test_mode scan_en}]
   # Timed as clk inputs, both would also reach the TAP's tck flops across the clock crossing, whose bound

@@ -32,7 +32,7 @@ models=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --assert \
     --top-module chdec_tb --Mdir "$out/obj" -o sim \
-    "${rtl[@]}" "${models[@]}" tb/chdec_tb.sv > "$out/build.log" 2>&1; then
+    "${rtl[@]}" "${models[@]}" tb/chdec_test_pin_check.sv tb/chdec_tb.sv > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "FAIL: bench build"
   exit 1
