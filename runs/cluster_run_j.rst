@@ -139,3 +139,37 @@ Our scan shift check (``make scan-shift``) on run J's final netlist, with partit
 26,482 scan flops on 21 chains, the tck chain's 97 flops with a latency of 96 cycles.
 
 Our four-state reset check (``make reset4``) on the same netlists passes as well.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/chdec_cluster.toml -j 4 --record`` ran on run J's database and GDS with partition run
+I's views and GDS, on commit 8df3b6c, whose configuration leaves the kit's extra rules out of the DRC
+(they ran out of memory on run I's GDS). It took 2.4 hours, most of it in the DRC. Its verdict is FAIL,
+with every failure on the pending list but one: the row for the missing figures of ``runs/signoff.csv``,
+which this run wrote and which is now removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, clocks, constrained, exceptions, sdc, corners
+     - pass in every mode; setup +0.36 ns, hold +0.09 ns
+   * - routing, antenna, placement, grid, power
+     - pass; 271.85 mW at the workload
+   * - bench, coverage, mutants, equiv, crossings, structure
+     - pass; mutants leave 9 survivors within the allowance (3 of 30 over all modules, 6 of 20 in control)
+   * - electrical
+     - open: 69 drivers over their capacitance limit, 60 output ports without a buffer
+   * - ir
+     - open: 1.54% on VDD, 1.17% on VSS
+   * - drc
+     - open: wells and front decks clean; 5,152 M2.b and 12,288 metal1_pin_Offgrid, located in
+       ``cluster_drc_first.rst``
+   * - lvs
+     - open: 10 of 11 items pass; the partition inside is not judged until it is signed off
+   * - gatesim
+     - open ('tool:' row): 11 of 20 runs pass; the failures start from the second random seed
+   * - levels
+     - open: the partition's sign-off run fails
