@@ -69,3 +69,53 @@ What the third ECO decided: on extracted parasitics with a floor of sg13g2_buf_8
 margin without moving the block, and the reroute of a few thousand touched nets converges to a few dozen
 violations. The diodes are the cost that remains: 126 at global route did not stop 23 routed nets and the
 ECO's own new wires from breaking the ratio, and each antenna round reroutes for as long as the first.
+
+Run K through make
+==================
+
+``make flow-core-gds`` with the views then ran the same ECO stage again from run K's routed database (flow
+of commit 0b8991a), and took it to GDS and views. The ECO stage took 1 hour 40 minutes.
+
+- Repair as in the third ECO: 28 buffers and 61 resized cells for slew and capacitance, 46 resized cells for
+  setup, 377 hold buffers; 3,844 nets touched.
+- Detailed routing ended its passes at 31, 55 and 82 violations: the ECO's reroute, then the first antenna
+  round (66 nets, 114 diodes), then the second (1 net, 1 diode). check_antennas then found no net.
+- The flow's extraction after the ECO read setup -1.63 ns, hold -0.36 ns and TNS -61.19 ns, worse than
+  before it. The worst setup path runs from u_window_ctrl/alpha_from_memory through two hold delay cells,
+  one of them the ECO's, the second driving 0.354 pF in 2.0 ns, into u_llr/pair_q[2][11]. Hold repair
+  sized its new nets without wire (EST-0027) and so put a delay cell on a path that had no setup to spare.
+  The hold miss is at u_fm1_collar/ram_a_addr[3], whose clock arrives 1.29 ns after its launching flop's,
+  behind the collar's clock gate.
+
+Its whole sign-off run (``signoff run signoff/chdec_core.toml -j 4 --record``, 43 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - antenna, DRC
+     - pass; the M3.d misses of run I are gone
+   * - routing
+     - 27 router violations, 11 shorts, all at the odd a priori memory's south-west corner
+   * - slack
+     - setup -2.40 ns (305 endpoints), recovery -0.38 ns, output setup -0.49 ns, hold -0.32 ns (fast)
+   * - clocks
+     - port skew 1.45 ns against 0.5 at the collars' registers; clock slew 1,096 ps at 23 collar pins
+   * - electrical
+     - slew up to 5.96 ns on 117 pins, capacitance up to 559.5 fF on 60 pins
+   * - IR drop
+     - 0.87%, within 1.0%
+   * - LVS
+     - one short, the routing short of u_ap_odd_collar/_008_
+   * - gatesim
+     - every run fails at its first clk edge in reset (see below)
+   * - bench, coverage, mutants, equiv, crossings, structure, placement, grid, power, exceptions, sdc
+     - pass
+
+The gate-level failures were the bench's: it judged the outputs at the first clk edge in reset, which
+from a two-state start with the reset synchroniser already low is the edge on which the flops reset. With
+that check moved one edge later (commit 9362080), the partition's gatesim passes all 20 runs on run I's
+netlists.
+
+The layout picture is ``core_route_k.png``.
