@@ -8,6 +8,7 @@ import numpy as np
 import channel
 import chdec_model
 import hexfile
+import viterbi_decoder
 from stream import (MODE_UNDEFINED, VITERBI_TAIL_BITING, VITERBI_TERMINATED, Beat, Config,
                     pack_llr_beats, unpack_status)
 
@@ -122,6 +123,9 @@ def sizes(s):
     s.turbo(1024, iterations=2, crc_b=1, early_stop=1)
     s.turbo(6144, iterations=1, crc_b=0, early_stop=0)
 
+    # An odd filler count starts the output in the middle of a group of four decisions.
+    s.turbo(104, iterations=2, crc_b=0, early_stop=1, filler=13)
+
 
 def early_stop(s):
     def stops_at_3(record):
@@ -157,6 +161,29 @@ def viterbi(s):
     llr = np.full((3, 40), 8, dtype=np.int64)
     llr[:, -1] = -1
     s.viterbi_llr(VITERBI_TAIL_BITING, llr)
+
+    # Noise blocks for cores 3 and 0 whose best final state lies deep in the start search's tree, so
+    # that a wrong step of that search changes the bits.
+    for _ in range(2):
+        s.viterbi_llr(VITERBI_TAIL_BITING, start_search_llr(s.rng, 24))
+
+
+def start_search_llr(rng, length, tries=2000):
+    """Tail-biting LLRs whose best final state is 40 or 41, and whose first trace from 0 to 3, 42 or 43
+    would end in another state than the trace from the best state."""
+    for _ in range(tries):
+        llr = channel.random_llr((3, length), rng)
+        metrics = viterbi_decoder.branch_metrics(llr)
+        start_metric = np.zeros(viterbi_decoder.STATES, dtype=np.int64)
+        metric, _ = viterbi_decoder.run_pass(start_metric, metrics, "search")
+        metric, decisions = viterbi_decoder.run_pass(metric, metrics, "search")
+        best = int(np.argmax(metric))
+        if best not in (40, 41):
+            continue
+        _, start = viterbi_decoder.traceback(decisions, best)
+        if all(viterbi_decoder.traceback(decisions, other)[1] != start for other in (0, 1, 2, 3, 42, 43)):
+            return llr
+    raise RuntimeError(f"no start search block found in {tries} tries")
 
 
 def mixed(s):
