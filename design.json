@@ -81,6 +81,7 @@
       "+test=viterbi +seed=4",
       "+test=mixed",
       "+test=mixed_backpressure +seed=2",
+      "+test=viterbi_queue",
       "+test=malformed +seed=3",
       "+test=mbist",
       "+test=resets +seed=5",

@@ -18,7 +18,8 @@
                       "rtl/chdec_cluster.sv", "tb/chdec_test_pin_check.sv", "tb/chdec_tb.sv"],
             "inc": [], "data": ["tb/vectors"], "seconds": 12,
             "plusargs": ["+test=workload", "+test=sizes", "+test=early_stop", "+test=viterbi +seed=4",
-                         "+test=mixed", "+test=mixed_backpressure +seed=2", "+test=malformed +seed=3",
+                         "+test=mixed", "+test=mixed_backpressure +seed=2", "+test=viterbi_queue",
+                         "+test=malformed +seed=3",
                          "+test=mbist", "+test=resets +seed=5", "+test=reset_cross +seed=6"]},
   "spec": "doc/plan.rst",
   "model": "model/chdec_model.py",

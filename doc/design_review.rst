@@ -56,7 +56,8 @@ their plusargs (``signoff run signoff/chdec_cluster.toml --only bench``).
      - A Viterbi traceback overwrites turbo decisions that have not been sent.
      - serious
      - A per-core flag: the traceback waits until the output has read that core's decisions.
-     - bench ``test=mixed``, turbo then four Viterbi blocks, with and without a stall
+     - bench ``test=mixed``, turbo then four Viterbi blocks, with and without a stall; ``test=viterbi_queue``,
+       four tail-biting blocks behind a turbo block, which must then leave at the output's pace
    * - 8
      - Beats straddle two cores when K/4 is not a multiple of 4.
      - minor

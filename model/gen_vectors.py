@@ -196,6 +196,12 @@ def mixed(s):
     s.turbo(40, iterations=2)
 
 
+def viterbi_queue(s):
+    s.turbo(6144, iterations=1)
+    for _ in range(4):
+        s.viterbi(VITERBI_TAIL_BITING, 128)
+
+
 def malformed(s):
     def good():
         s.turbo(40, iterations=2)
@@ -294,6 +300,7 @@ SCENARIOS = {
     "early_stop": early_stop,
     "viterbi": viterbi,
     "mixed": mixed,
+    "viterbi_queue": viterbi_queue,
     "malformed": malformed,
     "iteration_cap": iteration_cap,
     "mbist_race": mbist_race,
