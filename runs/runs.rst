@@ -156,23 +156,41 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 69% of the strips
      - 
    * - core K
-     - routed; ECO not finished
-     - -0.29 global route
-     - -3.97 global route
-     - -1.20 global route
+     - GDS through make; whole sign-off
+     - -2.40 (sign-off)
+     - -164.4 (sign-off)
+     - -0.32 (sign-off)
      - 218
-     - router 40, antenna 23 nets; ECO 179 when stopped, then 31 and 63 after 114 diodes at landing
-     - 76% with SRAMs
-     - 
+     - router 27 with 11 shorts at the odd a priori memory; DRC 0; antenna 0
+     - 77% with SRAMs
+     - 854,300
    * - top J
-     - GDS after ECO; sign-off of timing, antenna, routing and IR
+     - GDS after ECO; whole sign-off
      - +0.36 (sign-off, every mode)
      - 0
      - +0.09 (sign-off)
      - 0
-     - router 0; antenna 0; DRC not run
+     - router 0; antenna 0; DRC 5,152 M2.b and 12,288 metal1_pin_Offgrid inside the partitions
+     - 69% of the strips
+     - 352,700
+   * - top K
+     - GDS through make, on partition K; sign-off of timing, antenna, routing and IR
+     - -1.25 (sign-off, shift recovery); setup -0.44
+     - -6.63 (func setup)
+     - +0.11 (sign-off)
+     - 0
+     - router 0; antenna 4 nets; DRC not run
      - 69% of the strips
      - 
+   * - core L
+     - GDS through make; whole sign-off
+     - -1.41 (sign-off)
+     - -43.17 (sign-off)
+     - -0.09 (sign-off)
+     - 15
+     - router 0; DRC 0; LVS clean; antenna 11 nets
+     - 76% with SRAMs
+     - 830,000
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -180,7 +198,8 @@ probes), ``core_route_first.rst`` (run I, the first routed partition), ``cluster
 first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_signoff_first.rst`` (the top's
 first whole sign-off run), ``core_route_second.rst`` (partition run J and its ECO), ``cluster_run_i.rst`` (top run I and its
 sign-off run), ``core_route_third.rst`` (partition run K) and ``cluster_run_j.rst`` (top run J, its ECO
-trials and its partial sign-off run). Sign-off figures of run I come from
+trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers), ``core_run_l.rst``
+(partition run L and the top runs K and L). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
