@@ -199,7 +199,8 @@ first global route), ``cluster_route_second.rst`` (top runs A to H), ``cluster_s
 first whole sign-off run), ``core_route_second.rst`` (partition run J and its ECO), ``cluster_run_i.rst`` (top run I and its
 sign-off run), ``core_route_third.rst`` (partition run K) and ``cluster_run_j.rst`` (top run J, its ECO
 trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers), ``core_run_l.rst``
-(partition run L and the top runs K and L). Sign-off figures of run I come from
+(partition run L and the top runs K and L), ``core_pin_window.rst`` (the odd
+a priori memory's channel). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
