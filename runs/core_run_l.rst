@@ -121,3 +121,32 @@ What these runs decided:
   region, is the next step; the second is an RTL change and needs this report as its reason.
 - Pins along the full height halve the partition's own drop; whether they cure the top's drop and the
   stubs' current density needs a top on partition L's views.
+
+Top run L
+=========
+
+The top was built by ``make`` on partition run L's views (flow of commit ef97535), with the partition's
+stages held as they were (``make -o``), since that commit's bench files change the partition's synthesis
+key but not its netlist.
+
+- Placement read -4.58 ns and the tree stage TNS -4,351 ns, again on the reset tree; global route 0
+  overflow, setup -1.44 ns after its repair; detailed route 0 violations; the flow's extraction read setup
+  -0.52 ns and hold -0.28 ns before the ECO and 0.00 ns and +0.04 ns after it.
+- Sign-off of timing, antenna, routing, IR and LVS (``--only timing,antenna,routing,ir,lvs``):
+
+  - setup -0.63 ns on 2 endpoints (u_loader/ld_addr[3] into u_core0), output setup -0.19 ns at
+    ctl_error; hold and recovery met in every mode;
+  - antenna and routing clean; LVS 10 of 11 items, the partition inside not judged;
+  - electrical: every port buffered; capacitance up to 424 fF on 10 pins, slew 2.674 ns on 12 pins;
+  - port skew 0.674 ns against 0.5 at 19 of 162 port registers, at the TAP link;
+  - IR drop 1.13% on VDD and 0.90% on VSS (run K: 1.55% and 1.18%), still over 0.6%.
+
+Our own checks on top run L with partition run L: scan shift, MBIST and reset4 pass. Flat timing fails
+with setup -1.68 ns (shift, rst_n into core 2's u_vit/last_step[2]) and -1.41 ns (func, from
+u_rst_sync/stage2 to the same flop), and hold -0.48 ns from u_rst_sync/stage2 to u_loader/s_axis_tready.
+Current density fails, lower than on the K pair: the top's Metal5 stubs 454% (VSS) and 237% (VDD), its VDD
+tap strap 101%, and in the partition Metal1 132% at (1127.4, 64.3) um and Metal5 103%.
+
+The full-height pins took a quarter off the top's drop and a sixth off the stubs' density, not enough for
+either limit: the current still enters at the five taps at mid height and leaves the tap straps through
+the stubs there. The layout picture is ``cluster_route_l.png``.

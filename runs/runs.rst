@@ -191,6 +191,15 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; DRC 0; LVS clean; antenna 11 nets
      - 76% with SRAMs
      - 830,000
+   * - top L
+     - GDS through make, on partition L; sign-off of timing, antenna, routing, IR and LVS
+     - -0.63 (sign-off)
+     - -1.22 (sign-off, func)
+     - met (sign-off)
+     - 0
+     - router 0; antenna 0; DRC not run
+     - 69% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
