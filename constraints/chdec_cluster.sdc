@@ -139,6 +139,15 @@ set_output_delay {*}$tck_outside -min 0.0 [get_ports scan_out[20]]
 # RESETS
 # Both resets are asserted asynchronously: rst_n is released through the reset synchroniser, and trst_n clears
 # the TAP directly with tck stopped. Each takes a bound of one clk period instead of a budget, and no hold
-# check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n trst_n}]
+# check. In shift mode test_mode bypasses the synchroniser, so rst_n reaches every flop directly; the tester
+# drives it like its other pins and holds it high through the shift, so there it takes the shift budget on
+# clk. Under the bound it missed by 1.68 ns in flat timing on run L, which counts no clock latency.
+if {$mode eq "shift"} {
+  set_input_delay {*}$clk_outside -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports rst_n]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
+  set_false_path -hold -from [get_ports trst_n]
+} else {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+  set_false_path -hold -from [get_ports {rst_n trst_n}]
+}

@@ -15,8 +15,7 @@ set block [ord::get_db_block]
 # both levels: global routing does nothing on the top's routed database, and the resizer then stops on its
 # estimate (EST-0104); on partition run K, hold repair on them legalised the whole block in every pass and
 # touched 10,114 nets.
-read_spef -corner slow build/flow/$level/5_route.spef
-read_spef -corner fast build/flow/$level/5_route.spef
+read_corner_spefs build/flow/$level/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -147,8 +146,7 @@ write_db build/flow/$level/5_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef build/flow/$level/5_eco.spef
-read_spef -corner slow build/flow/$level/5_eco.spef
-read_spef -corner fast build/flow/$level/5_eco.spef
+read_corner_spefs build/flow/$level/5_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
