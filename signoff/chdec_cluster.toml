@@ -93,7 +93,7 @@ reason = "the top's four clk chains and its tck chain are stitched by location a
 # The chip's TopMetal2 trunks cross the five TopMetal1 tap straps of each rail at mid height, one tap a strap.
 # The points follow flow/chdec_cluster/pdn.tcl on the current outline.
 [power]
-sources.VDD = [["TopMetal1", 196.76, 844.83], ["TopMetal1", 2090.24, 844.83], ["TopMetal1", 3794.96, 844.83],
-               ["TopMetal1", 5499.68, 844.83], ["TopMetal1", 7393.04, 844.83]]
-sources.VSS = [["TopMetal1", 210.76, 844.83], ["TopMetal1", 2104.24, 844.83], ["TopMetal1", 3808.96, 844.83],
-               ["TopMetal1", 5513.68, 844.83], ["TopMetal1", 7407.04, 844.83]]
+sources.VDD = [["TopMetal1", 385.52, 844.83], ["TopMetal1", 2090.24, 844.83], ["TopMetal1", 3794.96, 844.83],
+               ["TopMetal1", 5499.68, 844.83], ["TopMetal1", 7204.40, 844.83]]
+sources.VSS = [["TopMetal1", 399.52, 844.83], ["TopMetal1", 2104.24, 844.83], ["TopMetal1", 3808.96, 844.83],
+               ["TopMetal1", 5513.68, 844.83], ["TopMetal1", 7218.40, 844.83]]

@@ -34,17 +34,19 @@ pdngen -dont_add_pins
 
 # TAP STRAPS
 # A 12 um TopMetal1 strap a rail in each channel and at each end, the full height of the cluster. The chip's
-# TopMetal2 trunks cross them at mid height, where the five taps a rail stand.
+# TopMetal2 trunks cross them at mid height, where the five taps a rail stand. The end straps stand 15 um
+# outside the end partitions, as in a channel, so that they join those partitions' edge straps too.
 set strap [expr {12 * $dbu}]
 set gap [expr {2 * $dbu}]
+set half_channel [expr {15 * $dbu}]
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set die_top [[$block getDieArea] yMax]
-set centres [list [expr {[[[lindex $cores 0] getBBox] xMin] / 2}]]
+set centres [list [expr {[[[lindex $cores 0] getBBox] xMin] - $half_channel}]]
 foreach west [lrange $cores 0 2] east [lrange $cores 1 3] {
   lappend centres [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
 }
-lappend centres [expr {([[[lindex $cores 3] getBBox] xMax] + [[$block getDieArea] xMax]) / 2}]
+lappend centres [expr {[[[lindex $cores 3] getBBox] xMax] + $half_channel}]
 
 # STRIP STRAPS CLEAR OF THE TAP STRAPS
 # The strip straps keep their pitch from the core's edge and landed on tap straps of the other rail in three
@@ -81,19 +83,44 @@ foreach net {VDD VSS} side {-1 1} {
 draw_metal5_straps 4.0 10 0.0 $die_width 0.0 [expr {$core_bottom / double($dbu)}]
 draw_metal5_straps 4.0 10 0.0 $die_width [expr {$core_top / double($dbu)}] $die_height
 
-# STUBS TO THE PARTITIONS
-# A Metal5 stub runs from each partition supply pin across its channel to the neighbour, or across its end
-# to the die edge, over both tap straps and 1 um into the pin.
-set overlap [expr {1 * $dbu}]
-set stubs 0
-set edges [list [[$block getDieArea] xMin]]
-foreach inst $cores {
-  lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+# JOINS TO THE PARTITIONS' EDGE STRAPS
+# Each tap strap joins the outermost TopMetal1 edge strap of the partition beside it (VDD to the west, VSS
+# to the east), which is a pin of the partition. Bridges of 20 um every 40 um, centred on the tap height,
+# run from the edge strap's inner side over the tap strap; a join along the full height would be 44 um
+# wide, over TopMetal1's 30 um without slits.
+set middle [expr {$die_top / 2}]
+set bridge [expr {20 * $dbu}]
+set bridge_pitch [expr {40 * $dbu}]
+set edge_strap [expr {30 * $dbu}]
+set bridges 0
+foreach net {VDD VSS} {
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  foreach inst $cores {
+    set box [$inst getBBox]
+    if {$net eq "VDD"} {
+      set x0 [expr {[$box xMax] - $edge_strap}]
+      set x1 [expr {[$box xMax] + $half_channel - $gap / 2}]
+    } else {
+      set x0 [expr {[$box xMin] - $half_channel + $gap / 2}]
+      set x1 [expr {[$box xMin] + $edge_strap}]
+    }
+    set y [expr {$middle - $bridge / 2 - (($middle - $bridge / 2 - [$box yMin]) / $bridge_pitch) * $bridge_pitch}]
+    for {} {$y + $bridge <= [$box yMax]} {incr y $bridge_pitch} {
+      odb::dbSBox_create $swire $topmetal1 $x0 $y $x1 [expr {$y + $bridge}] STRIPE
+      incr bridges
+    }
+  }
 }
-lappend edges [[$block getDieArea] xMax]
-foreach inst $cores index {0 1 2 3} {
-  set west_end [lindex $edges [expr {2 * $index}]]
-  set east_end [lindex $edges [expr {2 * $index + 3}]]
+puts "bridges $bridges"
+
+# STUBS TO THE PARTITIONS
+# A Metal5 stub runs from the tap strap of its net to each partition supply pin on the other edge strap (VDD
+# on west edges, VSS on east edges), 1 um into the pin. No stub lies within 25 um of the tap height: a source
+# there fed the stub under it through its via and overran the 4 um pin (454% of the density limit, run L).
+set overlap [expr {1 * $dbu}]
+set keep_out [expr {25 * $dbu}]
+set stubs 0
+foreach inst $cores {
   lassign [$inst getLocation] origin_x origin_y
   set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
@@ -105,12 +132,16 @@ foreach inst $cores index {0 1 2 3} {
         if {[[$shape getTechLayer] getName] ne "Metal5"} continue
         set y0 [expr {$origin_y + [$shape yMin]}]
         set y1 [expr {$origin_y + [$shape yMax]}]
-        if {[$shape xMin] == 0} {
-          set x0 $west_end
+        if {abs(($y0 + $y1) / 2 - $middle) < $keep_out} continue
+        set west_edge [expr {[$shape xMin] == 0}]
+        if {[$net getName] eq "VDD" && $west_edge} {
+          set x0 [expr {[$box xMin] - $half_channel - $gap / 2 - $strap}]
           set x1 [expr {[$box xMin] + $overlap}]
-        } else {
+        } elseif {[$net getName] eq "VSS" && !$west_edge} {
           set x0 [expr {[$box xMax] - $overlap}]
-          set x1 $east_end
+          set x1 [expr {[$box xMax] + $half_channel + $gap / 2 + $strap}]
+        } else {
+          continue
         }
         odb::dbSBox_create $swire $metal5 $x0 $y0 $x1 $y1 STRIPE
         incr stubs
@@ -128,7 +159,6 @@ pdngen -dont_add_pins
 # SUPPLY TAPS
 # Five TopMetal1 pins a rail, 20 um high, at mid height on the tap straps.
 set tap_half [expr {10 * $dbu}]
-set middle [expr {$die_top / 2}]
 foreach net {VDD VSS} side {-1 1} kind {POWER GROUND} {
   set port [$block findBTerm $net]
   if {$port eq "NULL"} {

@@ -25,18 +25,19 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen -dont_add_pins
 
 # EDGE STRAPS
-# A 30 um TopMetal1 strap a rail along each side edge, VDD outermost, carries the pins' current up and down
-# the partition. They are drawn here because pdngen places only one strap of a pair at an edge.
+# A 30 um TopMetal1 strap a rail along each side edge carries the pins' current up and down the partition.
+# VDD is outermost on the east edge and VSS on the west edge, both from the edge itself, so that the top
+# joins each to the tap strap beside it on TopMetal1. They are drawn here because pdngen places only one
+# strap of a pair at an edge.
 set dbu [$block getDbUnitsPerMicron]
 set die_right [[$block getDieArea] xMax]
 set die_top [[$block getDieArea] yMax]
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
-foreach net {VDD VSS} inner {1 34} {
+foreach net {VDD VSS} west {34 0} east {0 34} {
   set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  set near [expr {round($inner * $dbu)}]
-  set far [expr {round(($inner + 30) * $dbu)}]
-  odb::dbSBox_create $swire $topmetal1 $near 0 $far $die_top STRIPE
-  odb::dbSBox_create $swire $topmetal1 [expr {$die_right - $far}] 0 [expr {$die_right - $near}] $die_top STRIPE
+  odb::dbSBox_create $swire $topmetal1 [expr {round($west * $dbu)}] 0 [expr {round(($west + 30) * $dbu)}] $die_top STRIPE
+  odb::dbSBox_create $swire $topmetal1 [expr {$die_right - round(($east + 30) * $dbu)}] 0 [expr {$die_right - round($east * $dbu)}] \
+    $die_top STRIPE
 }
 
 # METAL5 STRAPS
@@ -90,8 +91,11 @@ pdngen -dont_add_pins
 # The Metal5 straps' ends on both side edges, along the full height, are the supply pins. With pins only in a
 # band at the taps' height (run J), the top's south strip drew its current 560 um down the 12 um tap straps
 # alone; along the full height, the 30 um edge straps here share that current.
+# The outermost edge straps (VDD east, VSS west) are TopMetal1 pins as well, where the top joins its tap
+# straps. Sign-off feeds the partition at these alone, one edge a rail, and so leaves out the Metal5 stubs
+# that the top runs to the other edge.
 set pin_length [expr {2 * $dbu}]
-foreach net {VDD VSS} kind {POWER GROUND} {
+foreach net {VDD VSS} kind {POWER GROUND} outer [list [expr {$die_right - round(30 * $dbu)}] 0] {
   set supply [$block findNet $net]
   set port [$block findBTerm $net]
   if {$port eq "NULL"} {
@@ -111,6 +115,9 @@ foreach net {VDD VSS} kind {POWER GROUND} {
       }
     }
   }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $topmetal1 $outer 0 [expr {$outer + round(30 * $dbu)}] $die_top
+  $pin setPlacementStatus FIRM
   puts "$net pins [llength [$port getBPins]]"
 }
 
