@@ -370,11 +370,7 @@ in the 19 um band next to the pin rows, where the wrappers' and collars' registe
 keeps the rest of the channel for the wires between the collars, the ``apm_`` pins and the window, since logic
 placed there would reach the units north of the memories over them, where only Metal5 is free. A pin
 window of at least 60 um between them carries the ``apd_``, ``seq_``, ``cfg_`` and ``bist_`` ports north to the
-decoder units. The ``apm_even_`` pins stand under the even memory. The ``apm_odd_`` pins stand in the
-90 um of the window next to the odd memory, not under it as the architecture has them: the odd memory's logic
-sits west of its west edge, so its wires from pins under it filled the channel's cut there, and partition
-runs K and L ended with router shorts and antenna misses at that corner (run record "Partition: the odd memory's channel"). The
-LLR memory stands at the north edge beside the ``ld_`` pins. FM0 (R0) and FM1 (MX) sit
+decoder units. The LLR memory stands at the north edge beside the ``ld_`` pins. FM0 (R0) and FM1 (MX) sit
 back to back in the middle with the recursion and LLR units on both pin sides. No macro is rotated, and
 ``nbw_`` and ``nbe_`` pins face each other across the channels.
 

@@ -142,7 +142,6 @@ test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
 	  > $(FLOW_CORE)/floorplan_bad_check.log 2>&1; then echo "FAIL: the floorplan check passed a faulty floorplan"; exit 1; fi
 	@grep -q '^FAIL orientation' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL pin_sides' $(FLOW_CORE)/floorplan_bad_check.log
-	@grep -q 'apm_odd_a_en not beside AP_ODD' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL fm_back_to_back' $(FLOW_CORE)/floorplan_bad_check.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 

@@ -102,15 +102,14 @@ set_io_pin_constraint -pin_names [port_names ld_*] -region top:[expr {$centre_x 
 set llr_east [expr {$centre_x + $width(u_llr_ram)}]
 set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$llr_east + 10}]-[expr {$llr_east + 30}]
 
-# Even memory requests stand under their memory; control, data, MBIST and scan go through the window. The
-# odd memory's requests take the window's east end instead: under the memory, their wires crossed the full
-# cut west of it, since the memory's logic sits west of that line (odd memory channel record).
+# Memory requests stand under their own memory; control, data, MBIST and scan go through the window.
 set ap_even_east $width(u_ap_even_ram)
+set ap_odd_east [expr {$ap_odd_x + $width(u_ap_odd_ram)}]
 set_io_pin_constraint -pin_names [port_names apm_even_*] -region bottom:20-[expr {$ap_even_east - 20}]
-set_io_pin_constraint -pin_names [port_names apm_odd_*] -region bottom:[expr {$ap_odd_x - 84}]-[expr {$ap_odd_x - 10}]
+set_io_pin_constraint -pin_names [port_names apm_odd_*] -region bottom:[expr {$ap_odd_x + 20}]-[expr {$ap_odd_east - 20}]
 set window_pins [concat [port_names apd_*] [port_names seq_*] [port_names cfg_*] [port_names bist_*] \
   test_mode scan_en [port_names scan_in*] [port_names scan_out*]]
-set_io_pin_constraint -pin_names $window_pins -region bottom:[expr {$ap_even_east + 10}]-[expr {$ap_odd_x - 94}]
+set_io_pin_constraint -pin_names $window_pins -region bottom:[expr {$ap_even_east + 10}]-[expr {$ap_odd_x - 10}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 write_db build/flow/chdec_core/2_floorplan.odb

@@ -144,12 +144,11 @@ foreach bterm [$block getBTerms] {
   if {[string match apm_even_* [$bterm getName]] && ($x < [microns [$box(u_ap_even_ram) xMin]] || $x > [microns [$box(u_ap_even_ram) xMax]])} {
     lappend misplaced "[$bterm getName] not under AP_EVEN"
   }
-  # The odd memory's requests stand in the 90 um of the window next to it.
-  if {[string match apm_odd_* [$bterm getName]] && ($x < [microns [$box(u_ap_odd_ram) xMin]] - 90 || $x > [microns [$box(u_ap_odd_ram) xMin]])} {
-    lappend misplaced "[$bterm getName] not beside AP_ODD"
+  if {[string match apm_odd_* [$bterm getName]] && ($x < [microns [$box(u_ap_odd_ram) xMin]] || $x > [microns [$box(u_ap_odd_ram) xMax]])} {
+    lappend misplaced "[$bterm getName] not under AP_ODD"
   }
   foreach pattern {apd_* seq_* cfg_* bist_* test_mode scan_*} {
-    if {[string match $pattern [$bterm getName]] && ($x < [microns [$box(u_ap_even_ram) xMax]] || $x > [microns [$box(u_ap_odd_ram) xMin]] - 90)} {
+    if {[string match $pattern [$bterm getName]] && ($x < [microns [$box(u_ap_even_ram) xMax]] || $x > [microns [$box(u_ap_odd_ram) xMin]])} {
       lappend misplaced "[$bterm getName] outside the pin window"
     }
   }
