@@ -59,6 +59,56 @@ source flow/ties.tcl
 # port meets a register or a partition pin directly.
 buffer_ports -outputs
 
+# OUTPUT REGISTERS
+# The west pins lie in the TAP region, which the legaliser keeps for the TAP's group: on top run L it moved
+# their port buffers 1.3 mm into the north strip, and ctl_error's path ran there and back through a channel.
+# Those buffers join the group. An output port's register more than 300 um from its port buffer then moves
+# beside it if it drives that buffer alone, joining the group too where that is inside the region, so that
+# the budget outside the cluster is spent on the pin's wire alone; the path into the register has a whole
+# period.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tap_group [$block findGroup tap]
+set tap_box [lindex [[$block findRegion tap] getBoundaries] 0]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc in_box {box x y} {
+  expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
+}
+set grouped 0
+set moved 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+  set buffer [net_driver [$port getNet]]
+  if {$buffer eq "NULL" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  lassign [$buffer getLocation] x y
+  if {[in_box $tap_box $x $y] && [$buffer getGroup] eq "NULL"} {
+    $tap_group addInst $buffer
+    incr grouped
+  }
+  set register_net [[$buffer findITerm A] getNet]
+  set register [net_driver $register_net]
+  if {$register eq "NULL" || [[$register getMaster] findMTerm CLK] eq "NULL"} continue
+  # A register that also feeds logic, such as a scan chain's last functional flop, stays.
+  if {[llength [$register_net getITerms]] != 2 || [llength [$register_net getBTerms]] != 0} continue
+  lassign [$register getLocation] register_x register_y
+  if {abs($x - $register_x) + abs($y - $register_y) > 300 * $dbu} {
+    $register setLocation $x $y
+    if {[in_box $tap_box $x $y] && [$register getGroup] eq "NULL"} {
+      $tap_group addInst $register
+    }
+    incr moved
+  }
+}
+puts "output buffers joined to the TAP group: $grouped"
+puts "output registers moved beside their ports: $moved"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
