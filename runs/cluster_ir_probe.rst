@@ -160,3 +160,168 @@ Not checked
   run: the current still enters through a 4 um Metal5 pin, and a pin's share falls only with the square
   root of the pin pitch.
 - Wider channels were not probed, since the channels are held to at most 30 um.
+
+South strip grid
+================
+
+On the probe-5 database the partitions' nodes stand at 1.4 mV, and the rest of the 8.6 mV is in the south
+strip. The strip had no horizontal path wider than its 4 um Metal5 straps, eight a rail, so the crossbars'
+current spread from the tap straps over up to 850 um of those straps and the Metal1 rails. We gave the strip
+horizontal TopMetal1 trunks, which carry no signals, and measured how much of its Metal5 they free.
+
+Each probe edits the supply shapes of a copy of the probe-5 database by odb and runs sign-off's generated IR
+scripts of the probe-5 run on it, with the same sources and power. The chosen grid went through ``signoff run
+--only ir`` and the density script. Partitions stay as in probe 5.
+
+Probes
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 9 9 30
+
+   * - probe
+     - change to the south strip
+     - IR VDD %
+     - IR VSS %
+     - worst density
+   * - 5
+     - none (sign-off)
+     - 0.716
+     - 0.710
+     - 72% VSS Metal5
+   * - 7
+     - 30 um trunks, VDD 249.5 to 279.5 um, VSS 200.5 to 230.5 um; jumpers as high as the trunk; Metal4 bars
+       across the trunk only; Metal5 straps kept
+     - 0.43
+     - 0.44
+     - not run
+   * - 8
+     - 7 without jumpers
+     - 0.46
+     - 0.45
+     - not run
+   * - 9
+     - 7 without the strip's Metal5 straps
+     - 0.63
+     - 0.52
+     - not run
+   * - 10
+     - 7 with the three upper Metal5 straps of each rail removed (10 of 16 left)
+     - 0.45
+     - 0.49
+     - not run
+   * - 11
+     - 7 with three Metal5 straps a rail left (6 of 16)
+     - 0.48
+     - 0.50
+     - not run
+   * - 12
+     - 9 with the Metal4 bars along the whole strip strap
+     - 0.45
+     - 0.48
+     - not run
+   * - 13
+     - 12 with 10 um jumpers
+     - 0.48
+     - 0.50
+     - not run
+   * - 14
+     - 12 with the trunks moved up, VDD 264.5 to 294.5 um, VSS 230.5 to 260.5 um
+     - 0.46
+     - 0.44
+     - not run
+   * - 15
+     - 14 as written for the flow: end straps cut as well, the other rail's Metal5 pads under a trunk removed
+     - 0.46
+     - 0.45
+     - 3 VDD segments not placed
+   * - 16
+     - 15 with trunks and jumpers of seven rows (26.46 um), edges halfway between rails
+     - 0.48
+     - 0.45
+     - 125% VDD Metal5
+   * - 17
+     - 16 with jumpers of three rows (11.34 um)
+     - 0.51
+     - 0.47
+     - 61% VDD Metal5, 72% VSS Metal5
+   * - 17
+     - the same database, through ``signoff run --only ir``
+     - 0.512
+     - 0.473
+     - 61% VDD Metal5, 18% VDD Metal4, 72% VSS Metal5
+   * - 18
+     - 17 without jumpers
+     - 0.69
+     - 0.55
+     - not run
+
+Probes 7 to 14 left the eight full-height strip straps at the two ends uncut where they cross a trunk of the
+other rail. The solver takes one net at a time and does not see such a short, and the ends are far from the
+worst point, so we kept those figures as screens; probe 15 on cuts them.
+
+- A trunk cuts the strip straps of the other rail. Its rails under the trunk then hang on a Metal4 bar under
+  the strap, joined to the rest through the few cuts of one rail's Via4 and TopVia1. With the strip's Metal5
+  straps in place this costs little (probe 7). Without them, every VDD rail below the VSS trunk is fed
+  through those cuts, and probe 9 read 7.4 mV at the bottom of the strip against 3.7 mV on the trunk above.
+  A bar along the whole strap joins every rail's via stack in parallel (probe 12).
+- The jumpers matter once the Metal5 straps are gone: without them each trunk piece is fed from one end only
+  (probe 18). With seven rows of jumper the density script read 125% on Metal5 where the jumper beside the
+  middle channel takes in the via stack of a VDD strip strap (probe 16, at 3819.2, 279.7 um). Three rows
+  pass, for 0.03% more drop.
+- The 3 unplaced segments of probe 15 crossed the edge of a jumper where a via pad straddled it. With trunk
+  and jumper edges halfway between rails, no pad does.
+
+Sign-off's report on probe 17 and the density script read::
+
+    PASS  ir           2 of 2 items passed, 266 s
+    drop/VDD: 0.51233 % (at most 0.6), 6.15 mV at clkbuf_5_16_0_clk_south_2 (4051.92, 67.532)
+    drop/VSS: 0.47333 % (at most 0.6), 5.68 mV at u_xbar_odd/place14345 (3513.78, 283.194)
+    CHECK density PASS
+
+The VDD peak now lies at the bottom of the strip, below the VSS trunk, and the VSS peak under the VDD trunk.
+The worst density is still the VSS channel stub of probe 5 (72% at 5497.7, 808.9 um).
+
+Result
+------
+
+The grid of probe 17 is now in ``flow/chdec_cluster/pdn.tcl``:
+
+- Two TopMetal1 trunks of seven rows (26.46 um), VDD from 266.49 to 292.95 um and VSS from 236.25 to
+  262.71 um, run the width of the die along the strip's top edge, one row apart, and join the tap straps of
+  their rail directly.
+- Each trunk piece stops 2 um short of the other rail's tap straps. A Metal5 jumper, three rows high and
+  40 um long, passes under each such tap strap and reaches 12 um under the tap strap and the trunk piece on
+  either side, so there are ten.
+- The other rail's strip straps are cut 2 um clear of the trunk. Their rails under it keep their via stacks
+  up to Metal4, and a 4 um Metal4 bar under each strip strap runs its length in the strip.
+- The south strip's Metal5 straps are no longer drawn. The north strip is unchanged.
+
+It costs and frees these signal tracks:
+
+- Metal5: the 16 straps freed about 176 of the strip's 710 tracks (about 11 a strap) along the whole
+  7.6 mm. Each jumper takes about 28 tracks over 40 um, and the two rails' jumpers lie in different bands,
+  so about 57 tracks are taken at each of the five tap pairs, where the straps took 176. The other rail's
+  via pads under each trunk are gone as well.
+- Metal4: the bars lie under the 195 strip straps of the south strip, on tracks that the straps' via stacks
+  already break every 7.56 um (every other rail). They take only short jogs between those pads.
+- Metal2 and Metal3: none.
+
+Keeping three Metal5 straps a rail (probe 11) also passes, but holds 66 tracks along the strip. The script
+was run on run L's scan database and builds its grid without a connectivity error. It cuts 98 VSS and 97 VDD
+strip straps, against 96 each on the probe database, whose copy of run L had lost three end straps beside
+the old end taps. On the south strip no shape of one rail overlaps one of the other on Metal4, Metal5 or
+TopMetal1.
+
+Not checked on the strip
+------------------------
+
+- Routing, antenna and DRC with the new grid, and the crossbars' congestion with the freed Metal5. The probe
+  databases keep run L's signal wires, some of which lie on the new jumpers and bars. The solver sees only
+  the supply nets.
+- Spacing between the two rails' shapes, beyond the overlap count above, the TopVia1 arrays that pdngen puts
+  on the jumpers, and the slit rule. The trunks stay under the 30 um above which TopMetal1 needs slits.
+- A rerun of the flow: the figures rest on the routed probe-5 database with its strip edited by odb, and on
+  the partition model and estimates of probe 5.
+- The north strip, whose worst drop on probe 17 is 3.8 mV.

@@ -79,8 +79,91 @@ foreach net {VDD VSS} side {-1 1} {
   }
 }
 
-# STRIP METAL5 STRAPS
-draw_metal5_straps 4.0 10 0.0 $die_width 0.0 [expr {$core_bottom / double($dbu)}]
+# SOUTH STRIP TRUNKS
+# The crossbars draw about 15 mA in the south strip near the middle channel, which reached them over up to
+# 850 um of Metal1 rails and 4 um Metal5 straps (0.72% of drop at the top against its 0.6%). Two TopMetal1
+# trunks of seven rows along the strip's top edge, VDD above VSS, carry it instead and join the tap straps of
+# their net directly. They replace the strip's Metal5 straps, so that Metal5 there is left to the crossbars.
+# Their edges lie halfway between rails, clear of the via stacks' pads.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk [expr {7 * $row_height}]
+set vdd_top [expr {$core_bottom - 3 * $row_height / 2}]
+set vss_top [expr {$vdd_top - $trunk - $row_height}]
+set trunk_bands [dict create VDD [list [expr {$vdd_top - $trunk}] $vdd_top] VSS [list [expr {$vss_top - $trunk}] $vss_top]]
+set trunk_clear [expr {2 * $dbu}]
+# Jumpers are three rows high. Seven rows gained 0.03% of drop for more Metal5 at each tap, and read 125% of
+# the density limit on Metal5 where a jumper takes in a strip strap's via stack.
+set jumper [expr {3 * $row_height}]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+
+# Each trunk cuts the strip straps of the other net. That net's rails under the trunk keep their via stacks
+# up to Metal4 only, where a bar under each strap joins them. The bar runs the strap's length in the strip, so
+# that every rail's stack feeds it, on Metal4 that the strap's via stacks already block every two rows.
+foreach net {VDD VSS} other {VSS VDD} {
+  lassign [dict get $trunk_bands $net] y0 y1
+  set cut_y0 [expr {$y0 - $trunk_clear}]
+  set cut_y1 [expr {$y1 + $trunk_clear}]
+  set cut {}
+  foreach swire [[$block findNet $other] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set top [$via getTopLayer]
+        if {$top ne $metal5 && $top ne $topmetal1} continue
+        if {[$sbox yMax] > $cut_y0 && [$sbox yMin] < $cut_y1} {
+          odb::dbSBox_destroy $sbox
+        }
+      } elseif {[$sbox xMax] - [$sbox xMin] < $strap && [$sbox yMax] > $cut_y0 && [$sbox yMin] < $cut_y1} {
+        if {[$sbox getTechLayer] eq $topmetal1} {
+          lappend cut [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          odb::dbSBox_destroy $sbox
+        } elseif {[$sbox getTechLayer] eq $metal5} {
+          odb::dbSBox_destroy $sbox
+        }
+      }
+    }
+  }
+  set swire [odb::dbSWire_create [$block findNet $other] ROUTED]
+  foreach box $cut {
+    lassign $box x0 strap_y0 x1 strap_y1
+    if {$strap_y0 < $cut_y0} {
+      odb::dbSBox_create $swire $topmetal1 $x0 $strap_y0 $x1 $cut_y0 STRIPE
+    }
+    if {$strap_y1 > $cut_y1} {
+      odb::dbSBox_create $swire $topmetal1 $x0 $cut_y1 $x1 $strap_y1 STRIPE
+    }
+    odb::dbSBox_create $swire $metal4 $x0 $strap_y0 $x1 [expr {min($strap_y1, $core_bottom)}] STRIPE
+  }
+  puts "$other strip straps cut under the $net trunk: [llength $cut]"
+
+  # Trunk pieces end 2 um short of the other net's tap straps and cross under them on Metal5 jumpers, which
+  # reach 12 um under the tap strap and the trunk piece on either side. Without the jumpers the drop was 0.69%.
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set x $trunk_clear
+  set middle_y [expr {($y0 + $y1) / 2}]
+  foreach centre $centres {
+    if {$net eq "VDD"} {
+      set stop [expr {$centre - $gap / 2}]
+      set resume [expr {$centre + $gap / 2 + $strap + $gap}]
+      set jumper_x0 [expr {$centre - $gap / 2 - $strap}]
+      set jumper_x1 [expr {$resume + $strap}]
+    } else {
+      set stop [expr {$centre - $gap / 2 - $strap - $gap}]
+      set resume [expr {$centre + $gap / 2}]
+      set jumper_x0 [expr {$stop - $strap}]
+      set jumper_x1 [expr {$resume + $strap}]
+    }
+    odb::dbSBox_create $swire $topmetal1 $x $y0 $stop $y1 STRIPE
+    odb::dbSBox_create $swire $metal5 $jumper_x0 [expr {$middle_y - $jumper / 2}] $jumper_x1 [expr {$middle_y + $jumper / 2}] STRIPE
+    set x $resume
+  }
+  odb::dbSBox_create $swire $topmetal1 $x $y0 [expr {[[$block getDieArea] xMax] - $trunk_clear}] $y1 STRIPE
+}
+
+# NORTH STRIP METAL5 STRAPS
 draw_metal5_straps 4.0 10 0.0 $die_width [expr {$core_top / double($dbu)}] $die_height
 
 # JOINS TO THE PARTITIONS' EDGE STRAPS
