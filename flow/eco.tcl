@@ -67,7 +67,13 @@ detailed_placement -max_displacement {2000 200}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# On partition run M the legaliser left a new delay cell over a locked cell (DPL-0033). A second pass with
+# every cell free mends such an overlap; the cells it moves have their nets routed again below.
+if {[catch {check_placement -verbose} message]} {
+  puts "check_placement after the locked legalisation: $message"
+  detailed_placement -max_displacement {2000 200}
+  check_placement -verbose
+}
 
 # TOUCHED NETS
 # Wires of every net whose pins changed are removed, so that the router draws them afresh.
