@@ -143,6 +143,7 @@ test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
 	@grep -q '^FAIL orientation' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL pin_sides' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL fm_back_to_back' $(FLOW_CORE)/floorplan_bad_check.log
+	@grep -q 'VSS has no single TopMetal1 edge pin' $(FLOW_CORE)/floorplan_bad_check.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 
 .PHONY: signoff-early-core

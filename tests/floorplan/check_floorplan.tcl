@@ -168,9 +168,10 @@ foreach bterm [$block getBTerms] {
 judge neighbour_pins_face [expr {[llength $unmatched] == 0}] "unmatched: [lrange $unmatched 0 9]"
 
 # SUPPLY PINS
-# Metal5 straps' ends on the side edges, along the full height.
+# Metal5 straps' ends on the side edges, along the full height, and one TopMetal1 edge strap a rail from the
+# edge inwards over the full height, VDD on the east edge and VSS on the west edge.
 set supply_faults {}
-foreach net {VDD VSS} {
+foreach net {VDD VSS} outer {east west} {
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
     lappend supply_faults "$net has no pins"
@@ -180,6 +181,15 @@ foreach net {VDD VSS} {
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
       set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+      set side [expr {[$pin_box xMin] == [$die xMin] ? "west" : "east"}]
+      if {[[$pin_box getTechLayer] getName] eq "TopMetal1"} {
+        if {$side ne $outer || [$pin_box yMin] != [$die yMin] || [$pin_box yMax] != [$die yMax]
+            || ([$pin_box xMin] != [$die xMin] && [$pin_box xMax] != [$die xMax])} {
+          lappend supply_faults [format "%s TopMetal1 pin at %.1f um on the %s edge" $net $y $side]
+        }
+        incr topmetal1_pins($net)
+        continue
+      }
       if {[[$pin_box getTechLayer] getName] ne "Metal5" || ([$pin_box xMin] != [$die xMin] && [$pin_box xMax] != [$die xMax])} {
         lappend supply_faults [format "%s pin at %.1f um on %s" $net $y [[$pin_box getTechLayer] getName]]
       }
@@ -188,6 +198,9 @@ foreach net {VDD VSS} {
   }
   if {[lsort -unique $sides_seen] ne {east west}} {
     lappend supply_faults "$net pins only on [lsort -unique $sides_seen]"
+  }
+  if {![info exists topmetal1_pins($net)] || $topmetal1_pins($net) != 1} {
+    lappend supply_faults "$net has no single TopMetal1 edge pin"
   }
 }
 judge supply_pins [expr {[llength $supply_faults] == 0}] "faults: [lrange $supply_faults 0 5]"
