@@ -18,23 +18,7 @@ if {[info commands ord::get_db] ne "" && [[ord::get_db] findMaster chdec_core] n
 }
 
 # PARASITICS ESTIMATE
-# Sign-off extracts with maximum RC at the slow corner, capacitance 1.12 times nominal, and minimum RC at
-# the fast one, 0.88 times. On partition run L the extracted nets also came out longer than the estimates:
-# 1.10 times the placement estimate on nets under 20 fF, 1.3 times on nets over 50 fF, at placement and at
-# global route alike. The long nets set slew, capacitance and setup, so the slow corner takes 1.45 times the
-# platform's capacitance (1.3 x 1.12). The fast corner keeps the platform's figures, about 0.97 times what
-# sign-off gives short nets there.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set slow_capacitance 1.45
-set rc_file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
-foreach line [split [read $rc_file] "\n"] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-    set_layer_rc -corner slow -layer $layer -resistance $r -capacitance [expr {$c * $slow_capacitance}]
-  } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
-    set_wire_rc -corner slow $kind -resistance $r -capacitance [expr {$c * $slow_capacitance}]
-  }
-}
-close $rc_file
 
 # EXTRACTED PARASITICS
 # The flow's extraction is nominal. Each corner reads a copy with sign-off's capacitance scale in its unit.

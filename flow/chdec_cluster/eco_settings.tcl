@@ -13,9 +13,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.1
 # WIRE ESTIMATE
 # The resizer sizes and buffers each net by the estimate, not by the extracted wires. On the top's long strip
 # nets the platform's 0.17 fF/um fell short of sign-off's extraction, 0.28 fF/um (run J: net13670, 741 fF
-# on 2.66 mm of Steiner length, estimated at 461 fF), so 69 drivers stayed over their limit. Earlier stages
-# take 1.45 times the platform's figure at the slow corner (0.25 fF/um); the ECO, on the routed top, takes
-# sign-off's figure at the slow corner and the platform's at the fast one, where hold is judged.
+# on 2.66 mm of Steiner length, estimated at 461 fF), so 69 drivers stayed over their limit. At placement
+# the same estimate made the reset tree miss by 5.9 ns, where run J's missed by 0.4, so it serves here only,
+# and at the slow corner alone: at the fast one, where hold is judged, the platform's figure stays.
 set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.8E-04
 
 # SETUP MARGIN
