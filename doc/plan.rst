@@ -386,16 +386,32 @@ Power grid and IR drop
 
 Signals use Metal1 to Metal5 at both levels, the grids Metal5 and TopMetal1, and TopMetal2 belongs to the
 chip. Each core has Metal1 followpins, Metal5 horizontal straps that also cross the SRAMs and join their
-Metal4 supply pins, TopMetal1 vertical straps and wide TopMetal1 straps along its east and west edges. Its
-supply pins are the Metal5 straps' ends on both side edges, along the full height. The top has TopMetal1
-straps in the three channels and at both ends, Metal5 stubs to the partitions' pins and its own grid in the
-strips.
+Metal4 supply pins, TopMetal1 vertical straps and 30 um TopMetal1 straps a rail along its east and west
+edges, VSS outermost on the west edge and VDD outermost on the east edge. Its supply pins are the Metal5
+straps' ends on both side edges, along the full height, and the two outermost TopMetal1 edge straps.
 
-The architecture put the partition's supply pins in a band of about 200 um at the taps' height. On top run J
-the south strip then drew its current 560 um down the 12 um tap straps alone, and the middle VDD strap
-dropped 8.0 mV by itself, more than the top's 7.2 mV share. Along the full height, the partitions' 30 um edge
-straps carry that current beside the tap straps, so we deviate from the architecture here. VDD and VSS each enter at five taps where the chip's TopMetal2 trunks cross the top's
-TopMetal1 straps.
+The top has a 12 um TopMetal1 tap strap a rail in each channel and 15 um outside each end partition, VDD
+west of the centre line and VSS east of it. Each tap strap joins the partition edge strap of its net beside
+it by 20 um TopMetal1 bridges every 40 um, and Metal5 stubs run from it to the partitions' Metal5 pins on
+the other edge; no stub stands within 25 um of the taps' height. The north strip has its own Metal1, Metal5
+and TopMetal1 grid. In the south strip two TopMetal1 trunks of seven rows, VDD above VSS, run along its
+top edge, join their tap straps directly and cross the other rail's tap straps on Metal5 jumpers; they
+replace the strip's Metal5 straps.
+
+The architecture put the partition's supply pins in a band of about 200 um at the taps' height, on Metal5
+alone, and the top's tap straps at the ends' centres. We deviate from it in three ways, each for the
+top's IR drop and current density (run record "Top IR drop and stub current density: probes on run L"):
+
+- pins along the full height: on top run J the south strip drew its current 560 um down the 12 um tap
+  straps alone;
+- the outer edge straps as TopMetal1 pins joined to the tap straps: a tap fed the one or two Metal5 stubs
+  next to it, up to 454% of the density limit;
+- the south strip's trunks: its crossbars drew their current over up to 850 um of Metal1 rails and 4 um
+  Metal5 straps.
+
+Sign-off feeds the partition's own IR run at its highest-layer pins alone, so that run sees VDD enter at
+the east edge and VSS at the west edge only, a harder case than the top gives it. VDD and VSS each enter
+the cluster at five taps where the chip's TopMetal2 trunks cross the top's tap straps at mid height.
 
 Static drops of the two levels add, and their sum must stay within 2% at 1.25 times the peak-load power. We
 give 1.0% to the partition, whose grid spreads its own current from the edge pins, and 0.6% to the cluster,
