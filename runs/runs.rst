@@ -200,6 +200,15 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; antenna 0; DRC not run
      - 69% of the strips
      - 
+   * - core M
+     - ECO stopped in its detailed route
+     - +0.10 (flow, after ECO repair)
+     - 
+     - -0.53 (flow)
+     - 164
+     - router 4 before the ECO, 2,595 in the ECO when stopped
+     - 76% with SRAMs
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -209,7 +218,8 @@ first whole sign-off run), ``core_route_second.rst`` (partition run J and its EC
 sign-off run), ``core_route_third.rst`` (partition run K) and ``cluster_run_j.rst`` (top run J, its ECO
 trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers), ``core_run_l.rst``
 (partition run L and the top runs K and L), ``core_pin_window.rst`` (the odd
-a priori memory's channel). Sign-off figures of run I come from
+a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
+grid probes). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
