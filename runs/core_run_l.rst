@@ -150,3 +150,50 @@ tap strap 101%, and in the partition Metal1 132% at (1127.4, 64.3) um and Metal5
 The full-height pins took a quarter off the top's drop and a sixth off the stubs' density, not enough for
 either limit: the current still enters at the five taps at mid height and leaves the tap straps through
 the stubs there. The layout picture is ``cluster_route_l.png``.
+
+Whole sign-off run of top run L
+===============================
+
+The top run L database had its whole sign-off run (``signoff run signoff/chdec_cluster.toml -j 4
+--record``, commit 25f58b9, 2 h 11 min), with the whole run of partition run L as the partition's run. The
+verdict was FAIL for one reason: the pending row for M2.b found nothing to hold, since FM1 now stands a row
+above FM0. That row is gone; with it gone, every miss of the run is a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, equiv, structure, crossings, bench, placement, power, grid, routing, coverage,
+       mutants, parasitics, corners, constrained, exceptions, sdc, macros, rtl, goals
+     - pass
+   * - antenna
+     - pass: run K's 4 nets are gone
+   * - drc
+     - 590 rules of the main deck (the kit's extra rules left out, as configured): only
+       metal1_pin_Offgrid fails, 12,288 markers inside the kit's single-port SRAM cells (a ``tool:`` row);
+       M2.b, 1,288 markers a partition on runs I and J, is gone
+   * - slack
+     - setup -0.63 ns on 2 of 6,325 endpoints (u_loader/ld_addr[3] into u_core0, func and mbist, slow),
+       output setup -0.19 ns at ctl_error; hold +0.10 ns; shift and every recovery and removal check met
+   * - clocks
+     - port skew 0.674 ns against 0.5 at 19 of 162 port registers, the earliest
+       u_test/u_link_clk/snapshot[15] at 2.855 ns against a mean of 3.528 ns
+   * - electrical
+     - capacitance up to 424 fF against 300 on 10 pins (fanout17193/X, u_term/beta[12]); slew up to
+       2.674 ns against 2.507 on 12 pins, antenna diodes among them
+   * - ir
+     - 1.133% on VDD (13.6 mV at u_xbar_even/place12975, 4330.15, 279.44 um) and 0.898% on VSS against
+       0.6%
+   * - lvs
+     - 10 of 11 items; the partition inside is not judged while its own run fails
+   * - gatesim
+     - 12 of 22 runs; the ten that fail start from seed 2 with the reset synchroniser drawn at 0 (the
+       ``tool:`` row)
+   * - levels
+     - fails while the partition's run fails
+
+The ctl_error miss came from the legaliser: the west pins lie in the TAP region, and the port buffers of
+those pins, not in the TAP's group, were moved 1.3 mm into the north strip, so that the flag's path ran
+north and back down the west end through a feedthrough pair. The IR drop and the stubs' current density are
+taken up in ``cluster_ir_probe.rst``.

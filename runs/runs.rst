@@ -192,12 +192,12 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 76% with SRAMs
      - 830,000
    * - top L
-     - GDS through make, on partition L; sign-off of timing, antenna, routing, IR and LVS
+     - GDS through make, on partition L; whole sign-off
      - -0.63 (sign-off)
      - -1.22 (sign-off, func)
-     - met (sign-off)
+     - +0.10 (sign-off)
      - 0
-     - router 0; antenna 0; DRC not run
+     - router 0; antenna 0; DRC 12,288 metal1_pin_Offgrid inside the kit's SRAMs, M2.b gone
      - 69% of the strips
      - 
 

@@ -1,4 +1,20 @@
 name,figure,value
+chdec_cluster,bench_block_cycles,6423
+chdec_cluster,bench_workload_from_ns,79965
+chdec_cluster,bench_workload_to_ns,272655
+chdec_cluster,cell_area_um2,359244
+chdec_cluster,core_area_um2,1.27902e+07
+chdec_cluster,die_area_um2,1.28476e+07
+chdec_cluster,excepted_endpoints,4664
+chdec_cluster,exceptions,11
+chdec_cluster,hold_slack_ns,0.101095
+chdec_cluster,max_delays_ns,10
+chdec_cluster,period_ns,10
+chdec_cluster,power_mw,271.652
+chdec_cluster,setup_slack_ns,-0.631717
+chdec_cluster,synth_cells,15898
+chdec_cluster,timed_endpoints,25278
+chdec_cluster,wire_length_um,4.92928e+06
 chdec_core,bench_block_cycles,6423
 chdec_core,bench_workload_from_ns,79965
 chdec_core,bench_workload_to_ns,272655
@@ -14,19 +30,3 @@ chdec_core,setup_slack_ns,-1.41297
 chdec_core,synth_cells,40456
 chdec_core,timed_endpoints,40462
 chdec_core,wire_length_um,3.61316e+06
-chdec_cluster,bench_block_cycles,6423
-chdec_cluster,bench_workload_from_ns,79965
-chdec_cluster,bench_workload_to_ns,272655
-chdec_cluster,cell_area_um2,352705
-chdec_cluster,core_area_um2,1.27902e+07
-chdec_cluster,die_area_um2,1.28476e+07
-chdec_cluster,excepted_endpoints,4658
-chdec_cluster,exceptions,11
-chdec_cluster,hold_slack_ns,0.086185
-chdec_cluster,max_delays_ns,10
-chdec_cluster,period_ns,10
-chdec_cluster,power_mw,271.853
-chdec_cluster,setup_slack_ns,0.360125
-chdec_cluster,synth_cells,15898
-chdec_cluster,timed_endpoints,25275
-chdec_cluster,wire_length_um,4.79744e+06
