@@ -101,4 +101,9 @@ Run R is run L's placement, tree, global route and detailed route (the figures u
 L's to the picosecond, and global route again leaves 15 overflows), with the partition's new grid pins,
 the corner-scaled ECO and the corner-scaled views.
 
+A top built on run R's placed views, as CI builds it, is no guide past placement: the placed view's clock
+pin carries 19.1 ns of unbuffered clock (``max_clock_tree_path``), so the top's tree balanced its groups
+to 24 ns, and global route overflowed 5,609 times round the delay chains in the middle channel. We
+stopped it there.
+
 Not checked: the 1.45 estimate and the far-sink buffers one at a time; which of them raised the overflow.
