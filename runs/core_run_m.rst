@@ -17,7 +17,10 @@ Causes found on run L
 - The partition's timing views had no wire parasitics at all: ``abstract.tcl`` ran ``extract_parasitics``
   but never read the result into the timer (``report_net`` after it gives 0.00 wire capacitance), so every
   arc of the views of runs K and L is a wireless one, and the top balanced its tree to a wireless
-  insertion delay.
+  insertion delay. Written again from run L's final database by the fixed script, the slow view's clock
+  tree path reads 4.16 ns against 2.52 ns in run L's view, and ld_we's pin capacitance 27.3 fF against
+  1.4 fF. The views written from a placed or routed database by the placement estimate read the same
+  2.52 ns, so that estimate does not reach the model either.
 - Against the extraction, the placement estimate read nets under 20 fF 1.10 times short and nets over
   50 fF 1.3 times short; the global-route estimate read short nets long (0.83) and long nets short
   (1.27 to 1.30). Long nets in run L detour round the forward metric pair, which the Steiner estimate
