@@ -12,7 +12,8 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 # Should a few wires still cross a partition, the router goes on with them after 20 rounds, and the detailed
-# route and sign-off show them.
+# route and sign-off show them; the incremental routes below go on likewise (GRT-0232 on the top built on
+# partition run R's routed views, where two ld_wdata wires crossed core 2).
 pin_access
 global_route -allow_congestion -congestion_iterations 20 \
   -congestion_report_file build/flow/chdec_cluster/5_global_route_congestion.rpt -verbose
@@ -30,14 +31,15 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 # Hold is repaired after the tree and again on the routed database; with global-route parasitics each hold
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt
 
 # ANTENNAS
 # The feedthrough and neighbour wires, which repair left alone, may take diodes too.
