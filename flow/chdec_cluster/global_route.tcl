@@ -48,7 +48,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-repair_antennas -iterations 5 -ratio_margin 10
+repair_antennas -iterations 5 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 check_antennas
 
