@@ -109,4 +109,34 @@ pin carries 19.1 ns of unbuffered clock (``max_clock_tree_path``), so the top's 
 to 24 ns, and global route overflowed 5,609 times round the delay chains in the middle channel. We
 stopped it there.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run L
+     - run R
+   * - global route, first pass: overflow
+     - 15
+     - 15
+   * - detailed route
+     - 47 min, 0 violations
+     - 37 min, 0 violations
+   * - extracted before the ECO (run R with the corner scale)
+     - setup -1.92 ns, hold -1.01 ns
+     - setup -2.89 ns, hold -1.07 ns, TNS -113 ns
+   * - ECO repair
+     - 838 hold buffers
+     - 35 buffers for slew and capacitance, 176 cells resized for setup, 836 hold buffers; setup left at
+       -0.17 ns inside its 0.3 ns margin (RSZ-0062), hold at +0.09 ns
+   * - ECO route
+     - 1,943 nets, every pass ends at 0
+     - 2,265 nets, every pass ends at 0; two antenna rounds (131 and 15 cells new or moved)
+   * - extracted after the ECO
+     - setup -0.38 ns, hold -0.08 ns (nominal at both corners), 11 antenna nets
+     - setup -0.57 ns, TNS -17.5 ns, hold -0.07 ns (corner-scaled), 4 antenna nets
+
+With the corner scale, the ECO sees what sign-off sees: run L's -1.41 ns at sign-off against -0.38 ns in its
+ECO was the scale, and run R's ECO starts a whole 1 ns further from closure and ends 0.2 ns short of it.
+The layout picture is ``core_route_r.png``.
+
 Not checked: the 1.45 estimate and the far-sink buffers one at a time; which of them raised the overflow.

@@ -209,6 +209,15 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 4 before the ECO, 2,595 in the ECO when stopped
      - 76% with SRAMs
      - 
+   * - core R
+     - GDS through make; whole sign-off
+     - -0.57 (flow, corner-scaled)
+     - -17.5 (flow)
+     - -0.07 (flow)
+     - 15
+     - router 0 after the ECO; antenna 4 nets (flow)
+     - 76% with SRAMs
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
