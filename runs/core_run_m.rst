@@ -139,4 +139,29 @@ With the corner scale, the ECO sees what sign-off sees: run L's -1.41 ns at sign
 ECO was the scale, and run R's ECO starts a whole 1 ns further from closure and ends 0.2 ns short of it.
 The layout picture is ``core_route_r.png``.
 
+Whole sign-off run of run R (``signoff run signoff/chdec_core.toml -j 4 --record``, flow of commit
+ad08054, sign-off on commit 45e8aa9): SIGNOFF OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing, DRC, LVS, gatesim (22 of 22), bench, coverage, mutants, equiv, crossings, structure,
+       placement, grid, power, sdc, exceptions
+     - pass
+   * - IR drop
+     - 0.85% (10.2 mV), within 1.0%, with VDD fed at the east TopMetal1 edge pin alone and VSS at the west
+       one; run L, fed at every Metal5 pin, 0.38%
+   * - slack
+     - setup -0.57 ns (89 endpoints, u_vit/busy to u_fwd/metric[58]), the flow's ECO having read -0.57 ns;
+       hold -0.067 ns (33 endpoints, fast); removal -0.13 ns (rst_n to ld_we_q)
+   * - antenna
+     - 4 nets, up to 309 against 200
+   * - clocks
+     - port skew 0.527 ns against 0.5; clock slew 540 ps at 18 pins (typical)
+   * - electrical
+     - slew up to 4.79 ns on 146 pins; capacitance up to 549 fF on 56 pins, placement buffers on nets round
+       the forward metric pair
+
 Not checked: the 1.45 estimate and the far-sink buffers one at a time; which of them raised the overflow.

@@ -211,11 +211,11 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 
    * - core R
      - GDS through make; whole sign-off
-     - -0.57 (flow, corner-scaled)
-     - -17.5 (flow)
-     - -0.07 (flow)
+     - -0.57 (sign-off; flow -0.57)
+     - -17.48 (sign-off)
+     - -0.07 (sign-off; removal -0.13)
      - 15
-     - router 0 after the ECO; antenna 4 nets (flow)
+     - router 0; DRC 0; LVS clean; antenna 4 nets
      - 76% with SRAMs
      - 
 
