@@ -58,7 +58,7 @@ $(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
 	$(call openroad_stage,flow/chdec_core/place.tcl,$(FLOW_CORE)/3_place.log)
 
 # PARTITION CLOCK TREE
-$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
+$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/chdec_core/clock_detours.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
 
 $(FLOW_CORE)/4_cts.odb: $(FLOW_CORE)/4_cts.key
 	$(call openroad_stage,flow/chdec_core/cts.tcl,$(FLOW_CORE)/4_cts.log)

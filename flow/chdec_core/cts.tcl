@@ -19,6 +19,22 @@ set ::clock_tree_built 1
 read_sdc constraints/chdec_core.sdc
 estimate_parasitics -placement
 report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# SRAM DETOURS AND BALANCE
+source flow/chdec_core/clock_detours.tcl
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[split_sram_detours sg13g2_buf_16 50] == 0} break
+}
+detailed_placement -max_displacement {2000 200}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+balance_clock_tree [[[ord::get_db_block] findBTerm clk] getNet] 0.98 0.1 sg13g2_buf_8
+detailed_placement -max_displacement {2000 200}
+estimate_parasitics -placement
+report_clock_skew
 report_clock_min_period
 
 # REPAIR
