@@ -53,6 +53,12 @@ global_route -start_incremental
 # partition run T): rst_n comes with the port registers' mean clock, and the synchroniser's clock comes
 # later. Delay cells on rst_n before the two clear pins take it up, with the hold margin.
 set clear_pins [get_pins -quiet -of_objects [get_cells -quiet u_rst_sync/*] -filter "name == RESET_B"]
+# The synchroniser's bypass takes rst_n on the same net as the clear pins.
+set bypass_pins {}
+if {[llength $clear_pins]} {
+  set bypass_pins [get_pins -quiet -of_objects [get_nets -of_objects [lindex $clear_pins 0]] \
+    -filter "direction == input && name != RESET_B"]
+}
 set delay_cells 0
 while {[llength $clear_pins] && $delay_cells < 6 && [get_property [lindex $clear_pins 0] slack_min] < 0.1} {
   set net [get_nets -of_objects [lindex $clear_pins 0]]
@@ -68,6 +74,31 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # on a path with no setup to spare. Hold repair leaves every path 0.1 ns of setup.
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1 -skip_pin_swap
 
+# SHIFT BYPASS REMOVAL
+# In shift, rst_n reaches every flop through the synchroniser's bypass, and hold repair leaves removal alone
+# (run T3: -0.045 ns at u_vit/u_select_step/step[1] at the fast corner). Delay cells on rst_n before the
+# bypass take it up, with the hold margin. They come after setup repair, since the flow's mode times the
+# bypass at the functional period, where shift has 40 ns.
+proc bypass_removal_slack {pins} {
+  set paths [find_timing_paths -from [get_ports rst_n] -through $pins -path_delay min]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set bypass_cells 0
+if {[info exists bypass_removal_margin] && [llength $bypass_pins]} {
+  while {$bypass_cells < 6} {
+    set slack [bypass_removal_slack $bypass_pins]
+    puts "bypass removal slack: $slack"
+    if {$slack eq "" || $slack >= $bypass_removal_margin} break
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [lindex $bypass_pins 0]] \
+      -load_pins $bypass_pins -buffer_name rst_bypass_delay_$bypass_cells -net_name rst_bypass_delay_net_$bypass_cells
+    incr bypass_cells
+  }
+}
+puts "bypass delay cells: $bypass_cells"
+
 # LEGALISATION
 # Only new and resized cells move: on partition run J, a free legalisation moved 48,707 cells by up to
 # 262 um and touched 10,799 nets for a few hundred new buffers.
@@ -80,7 +111,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement -max_displacement {2000 200}
+# New cells first stay within 100 um of where the repair put them: on run T3 a hold buffer went 347 um away
+# with its wires. Where the rows there are full (DPL-0036), the longer reach follows.
+if {[catch {detailed_placement -max_displacement {200 25}} message]} {
+  puts "legalisation within 100 um stopped: $message"
+  detailed_placement -max_displacement {2000 200}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -175,4 +211,5 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators
 report_design_area

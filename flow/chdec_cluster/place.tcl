@@ -13,9 +13,9 @@ global_placement -timing_driven -density 0.55
 # The placer does not see that the partitions block every layer, and it splits the sequencer and the
 # termination unit between the strips. Every cell that the first pass put in the north strip is held there,
 # save those of the units that belong south, the north strip is emptied of rows, and the rest is placed
-# again, so that only the handshakes between the loader and the other units cross. The loader's cells that
-# landed south stay south.
+# again, so that only the handshakes between the loader and the other units cross.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set core_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,12 +25,71 @@ foreach inst [$block getInsts] {
 set held {}
 set south_units {u_seq u_qpp u_xbar_even u_xbar_odd u_stop u_term u_output u_test u_rst_sync u_south_rst_sync
   u_west_rst_sync}
+# The loader and its register stages belong north whatever the first pass chose: on top run V it put 401 of
+# u_load_stage0's cells south, whose wires then went round core 0 to its ld_ pins, and global route
+# overflowed. They are held in the north strip for the second pass.
+set north_units {u_loader u_load_stage0 u_load_stage1 u_load_stage2 u_load_stage3 u_north_rst_sync}
+set die [$block getDieArea]
+set north_middle [expr {($core_top + [$die yMax]) / 2}]
+set north_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [lindex [$inst getLocation] 1] < $core_top} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [split [$inst getName] /] 0] in $north_units} {
+    if {[lindex [$inst getLocation] 1] < $core_top} {
+      $inst setLocation [lindex [$inst getLocation] 0] $north_middle
+    }
+    lappend north_cells $inst
+    continue
+  }
+  if {[lindex [$inst getLocation] 1] < $core_top} continue
   if {[lindex [split [$inst getName] /] 0] in $south_units} continue
   $inst setPlacementStatus FIRM
   lappend held $inst
 }
+
+# NORTH UNITS
+# A cell of the north units that the first pass put south goes, before the second pass, to the middle of
+# its neighbours in the north strip (cells there and the partitions' north pins), ten times over so that
+# chains of such cells follow; the legaliser spreads them. A third placement pass with every other cell
+# held, tried first, stopped at its first step (GPL-0304) with any initial density penalty.
+set north_floor [expr {$core_top - round(5 * $dbu)}]
+set north_low [expr {$core_top + round(5 * $dbu)}]
+set north_high [expr {[$die yMax] - round(5 * $dbu)}]
+set stray {}
+foreach inst $north_cells {
+  if {[lindex [$inst getLocation] 1] == $north_middle} {
+    lappend stray $inst
+  }
+}
+for {set round 0} {$round < 10} {incr round} {
+  foreach inst $stray {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      if {[llength [$net getITerms]] > 64} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set box [$other getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $north_floor} continue
+        incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr ys $y
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$xs / $count}] [expr {min(max($ys / $count, $north_low), $north_high)}]
+    }
+  }
+}
+puts "north unit cells brought north: [llength $stray]"
+foreach inst $north_cells {
+  $inst setPlacementStatus FIRM
+}
+
 # The north rows are taken away for the second pass and then made again as they were, since a blockage
 # would also shrink the TAP region in the placer's sums.
 set north_rows {}
@@ -41,18 +100,24 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-global_placement -timing_driven -density 0.55
+# This pass stops at 12% overflow. On top runs V and W its overflow stayed at 10.5 to 11% from about
+# iteration 600 while the density penalty grew by 30 decades, which scattered the south units (their wire
+# length 3.1 m at iteration 500, 8.1 m at the end, and global route overflowed); on run U it ended at
+# iteration 487 under the default 10%. We did not find which cells hold that overflow.
+global_placement -timing_driven -density 0.55 -overflow 0.12
 foreach row $north_rows {
   odb::dbRow_create $block {*}$row
 }
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+foreach inst $north_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # LOCAL RESET SYNCHRONISERS
 # The north and south strips' synchronisers stand at the middle of their strips, so that each region's reset
 # tree reaches both ends in the same time; the west one stays beside the test logic.
-set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set core_bottom [$die yMax]
 foreach inst [$block getInsts] {
@@ -85,8 +150,6 @@ buffer_ports -outputs
 # beside it if it drives that buffer alone, joining the group too where that is inside the region, so that
 # the budget outside the cluster is spent on the pin's wire alone; the path into the register has a whole
 # period.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set tap_group [$block findGroup tap]
 set tap_box [lindex [[$block findRegion tap] getBoundaries] 0]
 proc net_driver {net} {
