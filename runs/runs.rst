@@ -272,6 +272,34 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not run
      - 
      - 
+   * - core T5
+     - run T3's placement, tree with SRAM detour buffers and balance; ECO route stopped twice (did not
+       converge)
+     - -0.63 (routed, flow's extraction); +0.03 (global route)
+     - -15.1 (routed)
+     - -0.51 (routed); -0.32 (global route)
+     - 9
+     - router 0 before the ECO; ECO stopped at 39 and 678
+     - 76% with SRAMs
+     - 
+   * - core T3e
+     - run T3's routed database, ECO without layer adjustments; sign-off timing group only
+     - -0.143 (sign-off)
+     - 
+     - -0.023 (func), -0.031 (shift) (sign-off)
+     - 58
+     - ECO router 0
+     - 77% with SRAMs
+     - 
+   * - top W
+     - on run T3's views; placement's second pass stopped at 12% overflow, north units held north
+     - -0.98 (placement); +0.14 (global route)
+     - -1.29 (placement)
+     - -0.08 (global route)
+     - 0
+     - router 0 after three antenna rounds
+     - 
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -283,7 +311,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 (partition run L and the top runs K and L), ``core_pin_window.rst`` (the odd
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
-and V). Sign-off figures of run I come from
+and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top run W). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.

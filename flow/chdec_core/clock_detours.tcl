@@ -233,6 +233,9 @@ proc clock_delay_node {inst input count master} {
 }
 
 proc balance_clock_tree {root quantile step buffer_master} {
+  # Arrivals are read only once the design has been timed.
+  report_worst_slack -max
+  report_worst_slack -min
   set ::clock_latest [dict create]
   set ::clock_sinks {}
   clock_subtree_latest $root

@@ -13,29 +13,32 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
-# PORT BUDGETS
-# The SDC is read again on the built tree, so that port delays count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc constraints/chdec_core.sdc
+# SRAM DETOURS AND BALANCE
+# The balance times the tree with propagated clocks, before the port budgets are set.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-
-# SRAM DETOURS AND BALANCE
 source flow/chdec_core/clock_detours.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   if {[split_sram_detours sg13g2_buf_16 50] == 0} break
 }
 detailed_placement -max_displacement {2000 200}
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
 balance_clock_tree [[[ord::get_db_block] findBTerm clk] getNet] 0.98 0.1 sg13g2_buf_8
 detailed_placement -max_displacement {2000 200}
+
+# PORT BUDGETS
+# The SDC is read again on the balanced tree, so that port delays count from the registers' mean clock
+# arrival. Read before the balance on run T5, it kept a reference register at 3.25 ns while the port
+# registers clocked at up to 4.27 ns: the routed block missed hold by 0.51 ns at the port registers, the
+# ECO put in 629 hold buffers, and its detailed route did not converge under the odd a priori memory.
+set ::clock_tree_built 1
+read_sdc constraints/chdec_core.sdc
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
 
 # REPAIR
 # Setup first, then hold at both corners. The hold margin covers what global routing adds to the clock
