@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 # estimate (EST-0104); on partition run K, hold repair on them legalised the whole block in every pass and
 # touched 10,114 nets.
 read_corner_spefs build/flow/$level/5_route.spef
+# The ports' reference register is the one nearest the mean clock arrival when the constraints are read,
+# so they are read again on the extracted wires, and the wires once more after their loads. Read before
+# the wires on run T6, the reference clocked at 3.21 ns against the port registers' 4.38 ns, and hold
+# repair put 657 buffers on port paths that met hold once the reference was taken on the wires.
+read_sdc constraints/$level.sdc
+read_corner_spefs build/flow/$level/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -157,7 +163,8 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most twice. Most
+# Diodes go in where the routed wires break the ratio, and their nets are routed again, at most
+# antenna_rounds times (the level's settings; twice unless they say otherwise). Most
 # diodes go in at global route, so these rounds see only the few nets whose routed wires came out longer.
 # The repair's own incremental route goes on with congestion too: without that it marks the guides
 # congested, and the detailed router then refuses them (DRT-0352 on partition run J).
@@ -192,7 +199,10 @@ proc antenna_round {} {
   global_route -end_incremental -allow_congestion
   return 1
 }
-for {set round 0} {$round < 2 && [antenna_round]} {incr round} {
+if {![info exists antenna_rounds]} {
+  set antenna_rounds 2
+}
+for {set round 0} {$round < $antenna_rounds && [antenna_round]} {incr round} {
   detailed_route -droute_end_iter 40 -output_drc build/flow/$level/5_eco_drc.rpt -verbose 1
 }
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -22,3 +22,8 @@ set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.8E-04
 # On run I, sign-off found -0.41 ns where the flow's own extraction gave +0.14 ns on u_core0/ld_wdata[59], a
 # path through two feedthroughs with about 2.5 pF of wire; every cell on it was a few per cent slower.
 set setup_margin 0.6
+
+# ANTENNA ROUNDS
+# On top run W two rounds put in 94 and 12 diodes and left 6 nets over the ratio, ld_wdata wires into the
+# load stages (up to 482 against 200).
+set antenna_rounds 4
