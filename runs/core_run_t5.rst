@@ -1,6 +1,6 @@
-======================================================================
-Partition run T5 and top run W: SRAM detours in the tree, the ECO's route
-======================================================================
+=================================================================================
+Partition runs T5 and T6 and top run W: SRAM detours in the tree, the ECO's route
+=================================================================================
 
 Run T3's sign-off left setup at -6.33 ns, clock slew at 803 ps and port skew at 0.606 ns. We measured
 every net's routed length against its pins' spread on run T3's routed database (before the ECO) and on its
@@ -90,6 +90,89 @@ the rows are full, DPL-0036, the longer reach follows, as it did on runs T3e and
 the reset synchroniser's bypass raise removal in shift to 0.3 ns in the flow's view (run T3: +0.11 ns in
 the flow, -0.045 ns at sign-off). On run T5 one delay cell took the flow's figure from 0.18 ns to 0.36 ns.
 
+Run T6
+======
+
+Run T6 is run T5's flow with the balance before the port budgets and the ECO of commit ae4137c, again
+from run T3's placement (same RTL and placement stages).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - run T5
+     - run T6
+   * - tree: setup, hold after repair; hold buffers
+     - +0.21 ns, +0.08 ns; 1,589
+     - +0.19 ns, +0.02 ns; 1,645
+   * - global route, first pass: overflow, setup, hold
+     - 9; -1.87 ns, -0.32 ns
+     - 0 after its extra passes; -0.97 ns, -0.28 ns
+   * - global route after repair: setup, hold
+     - +0.03 ns, -0.32 ns (port registers)
+     - 0.00 ns, -0.28 ns (scan inputs)
+   * - detailed route
+     - 34 min, 0 violations, 3.49 m
+     - 30 min, 0 violations, 3.48 m
+   * - extracted before the ECO
+     - setup -0.63 ns, hold -0.51 ns
+     - setup -0.77 ns, hold -0.25 ns (constraints read on the wires; -0.29 ns before)
+   * - ECO: hold endpoints and buffers, resized cells, touched nets
+     - 582 and 629, 69, 1,513
+     - 461 and 490, 79, 1,209
+   * - ECO route
+     - did not converge (stopped)
+     - 0 violations after its 4th pass; 86 antenna nets, then 1, then none
+   * - after the ECO, flow's extraction
+     - 
+     - register paths +0.03 ns, hold +0.09 ns; recovery -0.57 ns in the flow's own mode only
+
+The ECO's first try on run T6 read the constraints before the wires, as every earlier ECO did: its
+reference register clocked at 3.21 ns against the port registers' 4.38 ns, and hold repair found 557
+endpoints and put in 657 buffers, the worst at ``ld_wdata_q[5]`` (-0.29 ns). We stopped it in its detailed
+route and read the constraints again on the extracted wires: the port registers' misses were gone, and the
+worst hold misses left were scan inputs (``fm_din[61]``, -0.25 ns), which hold repair must mend anyway.
+
+The -0.57 ns after the ECO is a recovery path from ``rst_n`` through the synchroniser's bypass and its new
+delay cell, timed at the functional period in the flow's mode, where ``test_mode`` is free. Sign-off's
+func and mbist modes hold ``test_mode`` at 0, which turns the bypass off, and shift has 40 ns.
+
+Global route still reads the constraints before its wires, so its port budgets count from a reference
+picked on the placement's estimate; we have not changed that stage.
+
+Run T6's whole sign-off (``signoff run signoff/chdec_core.toml --record`` on commit ae4137c) failed only on
+the pending slack row, which no longer had a miss under it; the row is gone. Every other group passes but
+clocks and electrical, which stay open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - routing, DRC, LVS, antenna, IR, grid, gatesim (22 of 22), bench, coverage, mutants, equiv,
+       crossings, structure, placement, power, sdc, exceptions, goals
+     - pass
+   * - slack
+     - setup +0.026 ns (slow), hold +0.092 ns (fast, shift); every mode and corner met (run T3: -6.33 ns,
+       removal -0.045 ns)
+   * - clocks
+     - port skew 0.480 ns (run T3: 0.606 ns); clock slew 272 ps against 150 at 8 of 6,001 pins (typical),
+       such as ``u_boundary/valid[1]`` (run T3: 803 ps)
+   * - electrical
+     - slew up to 1.378 ns against 0.595 on 20 pins (slow), 12 of them SRAM inputs (``u_fm0_ram``'s
+       ``A_BM[0]``; ``u_ap_even_ram``'s ``B_ADDR[5]`` and ``A_ADDR[5]`` at 1.04 ns), and 2.90 ns against
+       2.51 at ``_1405_/A_N``; capacitance 335.9 fF against 300 at ``fanout15383/X`` and up to 77.2 fF
+       against 64 at three SRAM outputs
+   * - IR drop, current density
+     - 0.34% on VSS and 0.31% on VDD; ``tests/density/density.py`` passes, worst Metal5 VSS 52%
+   * - size
+     - 37,312 logic cells (40,384 at synthesis), 47,753 placed, utilisation 76.5%
+
+The SRAM inputs are the next item: the flow does not buffer them beside their pins, and we have not checked
+which slew limit the flow's repair reads at them. We have not looked into the 8 clock pins either. The layout picture is ``core_route_t6.png``.
+
 Top run W
 =========
 
@@ -104,10 +187,23 @@ views script of this commit). Top run V had stopped in global route; its overflo
   middle, on the units' own nets. The pass now stops at 12% overflow. We did not find which cells hold
   that overflow.
 - The first pass put 401 of u_load_stage0's cells south on run V, whose wires would have gone round core 0
-  to its ld_ pins. The loader and its stages are now held in the north strip, a stray cell brought to the
+  to its ``ld_`` pins. The loader and its stages are now held in the north strip, a stray cell brought to the
   middle of its north neighbours first (22 cells on run W). Buffers that the second pass's timing-driven
   repair makes on their nets may still land south.
 
 With both, run W's placement read -0.98 ns (TNS -1.29 ns), the tree stage -0.61 ns and hold +0.10 ns, and
 global route had no overflow: -0.88 ns and -0.09 ns after the first pass, +0.14 ns and -0.08 ns after
 repair.
+
+Run W's sign-off run (``signoff run signoff/chdec_cluster.toml --only`` its timing, routing, antenna,
+placement, grid, power, IR, crossings and structure groups, on commit bb4b5e0's flow) read: slack met in
+every mode (setup +0.073 ns, hold +0.082 ns), IR drop 0.43% against 0.6% (run L: 1.13%), routing clean.
+Open: 6 antenna nets (``ld_wdata`` wires into the load stages, up to 481.7 against 200 after the ECO's two
+antenna rounds; the ECO now takes up to four at the top), port skew 0.501 ns on 4 of 162 port registers,
+clock slew 266 ps at the TAP's ``tdo`` register, and one net at 510 fF (``fanout16601``) whose diodes and
+loads break the slew limit. Not run: DRC, LVS, the gate-level runs, bench, coverage and mutants. The
+layout picture is ``cluster_route_w.png`` (the partitions drawn as their abstracts).
+
+Top run X, the top's flow on run T6's views, was started while run T6's sign-off ran; its placement's second
+pass ended at iteration 494 and its global route had no overflow (+0.04 ns, hold -0.42 ns before the ECO).
+It had not reached sign-off when we stopped.

@@ -291,6 +291,16 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - ECO router 0
      - 77% with SRAMs
      - 
+   * - core T6
+     - run T5's flow with the balance before the port budgets and the ECO reading the constraints on its
+       wires; GDS; whole sign-off
+     - +0.026 (sign-off); 0.00 (global route)
+     - 0.00 (sign-off)
+     - +0.092 (sign-off); -0.28 (global route)
+     - 0
+     - router 0; DRC 0; LVS clean; antenna 0
+     - 77% with SRAMs
+     - 839,000
    * - top W
      - on run T3's views; placement's second pass stopped at 12% overflow, north units held north
      - -0.98 (placement); +0.14 (global route)
