@@ -1,6 +1,6 @@
-=================================================================================
-Partition runs T5 and T6 and top run W: SRAM detours in the tree, the ECO's route
-=================================================================================
+========================================================================================
+Partition runs T5 and T6 and top runs W and X: SRAM detours in the tree, the ECO's route
+========================================================================================
 
 Run T3's sign-off left setup at -6.33 ns, clock slew at 803 ps and port skew at 0.606 ns. We measured
 every net's routed length against its pins' spread on run T3's routed database (before the ECO) and on its
@@ -170,8 +170,17 @@ clocks and electrical, which stay open:
    * - size
      - 37,312 logic cells (40,384 at synthesis), 47,753 placed, utilisation 76.5%
 
-The SRAM inputs are the next item: the flow does not buffer them beside their pins, and we have not checked
-which slew limit the flow's repair reads at them. We have not looked into the 8 clock pins either. The layout picture is ``core_route_t6.png``.
+The SRAM inputs are the next item. The flow reads the same limit (0.60 ns at the slow corner) and, with
+run T6's ECO extraction, lists the same pins after the ECO. We read two of their nets on the final
+database:
+
+- ``u_fm0_ram``'s ``A_BM[0]`` is on ``tie_split_25_net``: one ``sg13g2_tiehi`` feeds eight pins from x = 457 to
+  1,246 um, among them five bit masks of the two forward metric memories and two flops' clear pins. The
+  placement's tie splitting groups pins farther apart than a tie cell can drive.
+- ``u_ap_even_ram``'s ``B_ADDR[5]`` is driven by ``u_ap_even_ram/wire15387``, a wire buffer that is now a
+  ``sg13g2_dlygate4sd1_1``, over about 400 um of wire (0.11 pF) with two diodes.
+
+We have not looked into the 8 clock pins. The layout picture is ``core_route_t6.png``.
 
 Top run W
 =========
@@ -204,6 +213,19 @@ clock slew 266 ps at the TAP's ``tdo`` register, and one net at 510 fF (``fanout
 loads break the slew limit. Not run: DRC, LVS, the gate-level runs, bench, coverage and mutants. The
 layout picture is ``cluster_route_w.png`` (the partitions drawn as their abstracts).
 
-Top run X, the top's flow on run T6's views, was started while run T6's sign-off ran; its placement's second
-pass ended at iteration 494 and its global route had no overflow (+0.04 ns, hold -0.42 ns before the ECO).
-It had not reached sign-off when we stopped.
+Top run X is the top's flow of commit ae4137c on run T6's views (written from its final database), with up
+to four antenna rounds in the ECO. Its placement's second pass ended at iteration 494, its global route had
+no overflow (+0.04 ns, hold -0.42 ns before the ECO), its first detailed route and two antenna rounds ended
+clean, and the ECO's antenna rounds left none. The same sign-off groups as run W's read:
+
+- pass: routing, antenna, grid, placement, crossings, structure, power, IR (0.57% against 0.6%);
+- slack: hold +0.02 ns; setup -1.14 ns on 6 of 6,928 endpoints in func and mbist, from ``scan_in[12]`` to
+  ``u_core3/scan_in[0]``. The partition's views time ``scan_in`` in func mode, where ``scan_en`` holds
+  those paths off; on run T3's views (run W) they met;
+- clocks: port skew 1.59 ns on 19 of 163 port registers, the earliest ``scan_end_q[13]`` at 3.66 ns against
+  a mean of 5.25 ns (slow), and clock slew 168 ps at ``scan_end_q[12]``;
+- electrical: 10 pins over the slew limit (two diodes and their net's loads, 3.10 ns) and 2 drivers over
+  their capacitance limit (312.6 fF at ``u_term/beta[37]``).
+
+The signoff run was made in run X's worktree, whose pending rows still held the top's IR row; it failed on
+that row (nothing under it). DRC, LVS and the gate-level runs were not run on run X.

@@ -310,6 +310,15 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0 after three antenna rounds
      - 
      - 
+   * - top X
+     - on run T6's views; GDS; sign-off of timing, routing, antenna, grid and IR groups
+     - -1.14 (sign-off, scan_in into u_core3 in func)
+     - 
+     - +0.02 (sign-off)
+     - 0
+     - router 0; antenna 0
+     - 70% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -321,7 +330,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 (partition run L and the top runs K and L), ``core_pin_window.rst`` (the odd
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
-and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top run W). Sign-off figures of run I come from
+and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
