@@ -57,6 +57,8 @@ signoff:
 	for check in flat-timing scan-shift density maps; do \
 	  $(MAKE) $$check > build/signoff/$$check.log 2>&1 || status=1; tail -2 build/signoff/$$check.log; \
 	done; \
+	$(MAKE) test-scan-in SCAN_IN_DB=$(FLOW_CORE)/6_final.odb > build/signoff/scan-in.log 2>&1 || status=1; \
+	tail -2 build/signoff/scan-in.log; \
 	$(MAKE) mbist-netlist MBIST_NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \
 	  > build/signoff/mbist-netlist.log 2>&1 || status=1; tail -2 build/signoff/mbist-netlist.log; \
 	$(MAKE) reset4 NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \

@@ -44,6 +44,11 @@ if {$mode in {func mbist}} {
   set_case_analysis 0 [get_ports test_mode]
   # Functional and MBIST operation never shift.
   set_case_analysis 0 [get_ports scan_en]
+  # False path: the partitions' scan_in pins feed only scan inputs of flops whose scan enable is scan_en
+  # (tests/scan_in), which holds them off here. The kit's scan flops check setup at their scan input
+  # whatever the enable, so the partitions' views carry those checks into every mode; from the west pins to
+  # the far partition they missed by 1.14 ns at top run X. Hold stays.
+  set_false_path -setup -to [get_pins u_core*/scan_in[*]]
 }
 if {$mode eq "shift"} {
   # Scan shift holds the clock gates open and bypasses the reset synchronisers.
@@ -62,6 +67,10 @@ if {$mode eq "flow"} {
   # ignores the latency that their port budget counts from. No sign-off mode has those paths, since every
   # one holds both pins constant, so the flow leaves them out.
   set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
+  # Multicycle: the partitions' scan_in pins feed only scan inputs (tests/scan_in), which take them in
+  # shift alone, at the 40 ns period; the flow gives them four periods as it does test_mode and scan_en.
+  set_multicycle_path 4 -setup -to [get_pins u_core*/scan_in[*]]
+  set_multicycle_path 3 -hold -to [get_pins u_core*/scan_in[*]]
 }
 if {$mode eq "mbist"} {
   set bist_en_reg {}

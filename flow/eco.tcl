@@ -2,6 +2,7 @@ set_thread_count 4
 set level $::env(LEVEL)
 read_db build/flow/$level/5_route.odb
 source flow/libraries.tcl
+source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 source flow/$level/eco_settings.tcl
@@ -119,6 +120,7 @@ foreach inst [$block getInsts] {
 }
 # New cells first stay within 100 um of where the repair put them: on run T3 a hold buffer went 347 um away
 # with its wires. Where the rows there are full (DPL-0036), the longer reach follows.
+join_regions
 if {[catch {detailed_placement -max_displacement {200 25}} message]} {
   puts "legalisation within 100 um stopped: $message"
   detailed_placement -max_displacement {2000 200}
@@ -182,6 +184,7 @@ proc antenna_round {} {
   }
   puts "repair_antennas stopped: $found"
   global_route -start_incremental
+  join_regions
   detailed_placement -max_displacement {2000 200}
   set moved 0
   foreach inst [$block getInsts] {

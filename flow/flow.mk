@@ -84,14 +84,23 @@ $(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
 $(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
 
-$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/libraries.tcl constraints/chdec_core.sdc \
-  $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
+$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
+  constraints/chdec_core.sdc   $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
 $(FLOW_CORE)/5_eco.odb: $(FLOW_CORE)/5_eco.key
 	$(call openroad_stage,flow/eco.tcl,$(FLOW_CORE)/5_eco.log)
 
-$(FLOW_CORE)/6_final.key: flow/chdec_core/final.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_eco.odb
+# PARTITION ELECTRICAL REPAIR
+# The pins left over their slew or capacitance limit on the ECO's extracted wires get one cell each.
+$(FLOW_CORE)/5_fix.key: flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
+  flow/chdec_core/eco_settings.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_eco.odb
+
+$(FLOW_CORE)/5_fix.odb: export LEVEL = chdec_core
+$(FLOW_CORE)/5_fix.odb: $(FLOW_CORE)/5_fix.key
+	$(call openroad_stage,flow/electrical.tcl,$(FLOW_CORE)/5_fix.log)
+
+$(FLOW_CORE)/6_final.key: flow/chdec_core/final.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_fix.odb
 
 $(FLOW_CORE)/6_final.odb $(FLOW_CORE)/6_final.def $(FLOW_CORE)/6_final.v &: $(FLOW_CORE)/6_final.key
 	$(call openroad_stage,flow/chdec_core/final.tcl,$(FLOW_CORE)/6_final.log)
@@ -146,6 +155,25 @@ test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
 	@grep -q 'VSS lacks its two TopMetal1 edge pins' $(FLOW_CORE)/floorplan_bad_check.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 
+# SCAN INPUT PROOF
+# The top's false path into the partitions' scan_in pins rests on this check, which must pass on the
+# partition (placed in CI, final at sign-off) and fail on a copy with two known faults.
+SCAN_IN_DB ?= $(FLOW_CORE)/3_place.odb
+
+$(FLOW_CORE)/bad_scan_in.odb: $(FLOW_CORE)/3_place.odb tests/cases/scan_in_bad.tcl
+	$(call openroad_stage,tests/cases/scan_in_bad.tcl,$(FLOW_CORE)/bad_scan_in.log)
+
+.PHONY: test-scan-in
+test-scan-in: $(SCAN_IN_DB) $(FLOW_CORE)/bad_scan_in.odb
+	SCAN_IN_DB=$(SCAN_IN_DB) $(OPENROAD_RUN) tests/scan_in/check_scan_in.tcl \
+	  > $(FLOW_CORE)/scan_in_check.log 2>&1 || { grep SCAN_IN $(FLOW_CORE)/scan_in_check.log; tail -5 $(FLOW_CORE)/scan_in_check.log; exit 1; }
+	@grep '^SCAN_IN PASS' $(FLOW_CORE)/scan_in_check.log
+	@if SCAN_IN_DB=$(FLOW_CORE)/bad_scan_in.odb $(OPENROAD_RUN) tests/scan_in/check_scan_in.tcl \
+	  > $(FLOW_CORE)/scan_in_bad_check.log 2>&1; then echo "FAIL: the scan input proof passed a faulty partition"; exit 1; fi
+	@grep -q '^SCAN_IN FAIL scan_in\[0\] reaches .*/D ' $(FLOW_CORE)/scan_in_bad_check.log
+	@grep -q '^SCAN_IN FAIL .*/SCE comes from test_mode' $(FLOW_CORE)/scan_in_bad_check.log
+	@echo "the scan input proof fails on tests/cases/scan_in_bad.tcl as it should"
+
 .PHONY: signoff-early-core
 signoff-early-core: $(FLOW_CORE)/3_place.odb
 	signoff run signoff/chdec_core.toml --early $(FLOW_CORE)/3_place.odb --out build/signoff_early/chdec_core
@@ -160,7 +188,7 @@ flow-core-cts: $(FLOW_CORE)/4_cts.odb
 flow-core-grt: $(FLOW_CORE)/5_global_route.odb
 flow-core-route: $(FLOW_CORE)/5_route.odb
 flow-core-gds: $(FLOW_CORE)/6_final.gds
-flow-core-ci: $(FLOW_CORE)/3_place.check test-floorplan signoff-early-core
+flow-core-ci: $(FLOW_CORE)/3_place.check test-floorplan test-scan-in signoff-early-core
 
 # PARTITION VIEWS FOR THE TOP
 # LEF with every layer up to TopMetal1 blocked, and one Liberty model a corner, each written in a session of
@@ -224,7 +252,7 @@ $(FLOW_CLUSTER)/2_pdn.odb: $(FLOW_CLUSTER)/2_pdn.key
 	$(call openroad_stage,flow/chdec_cluster/pdn.tcl,$(FLOW_CLUSTER)/2_pdn.log)
 
 $(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl \
-  flow/chdec_cluster/feedthrough.tcl flow/ties.tcl flow/libraries.tcl \
+  flow/chdec_cluster/feedthrough.tcl flow/ties.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/2_pdn.odb
 
 $(FLOW_CLUSTER)/3_place.odb: $(FLOW_CLUSTER)/3_place.key
@@ -246,12 +274,12 @@ $(FLOW_CLUSTER)/3_place.check: $(FLOW_CLUSTER)/3_place.odb flow/check_place.tcl 
 
 # TOP CLOCK TREE AND ROUTING
 $(FLOW_CLUSTER)/4_cts.key: flow/chdec_cluster/cts.tcl flow/chdec_cluster/clock_trunk.tcl \
-  flow/chdec_cluster/feedthrough.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/3_place.odb
+  flow/chdec_cluster/feedthrough.tcl flow/regions.tcl flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/3_place.odb
 
 $(FLOW_CLUSTER)/4_cts.odb: $(FLOW_CLUSTER)/4_cts.key
 	$(call openroad_stage,flow/chdec_cluster/cts.tcl,$(FLOW_CLUSTER)/4_cts.log)
 
-$(FLOW_CLUSTER)/5_global_route.key: flow/chdec_cluster/global_route.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+$(FLOW_CLUSTER)/5_global_route.key: flow/chdec_cluster/global_route.tcl flow/regions.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
   $(FLOW_CLUSTER)/4_cts.odb
 
 $(FLOW_CLUSTER)/5_global_route.odb: $(FLOW_CLUSTER)/5_global_route.key
@@ -270,7 +298,7 @@ $(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
 
-$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/libraries.tcl \
+$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
 
 $(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
@@ -278,8 +306,16 @@ $(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
 	$(call openroad_stage,flow/eco.tcl,$(FLOW_CLUSTER)/5_eco.log)
 
 # TOP DATABASE AND GDS
+# TOP ELECTRICAL REPAIR
+$(FLOW_CLUSTER)/5_fix.key: flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
+  flow/chdec_cluster/eco_settings.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_eco.odb
+
+$(FLOW_CLUSTER)/5_fix.odb: export LEVEL = chdec_cluster
+$(FLOW_CLUSTER)/5_fix.odb: $(FLOW_CLUSTER)/5_fix.key
+	$(call openroad_stage,flow/electrical.tcl,$(FLOW_CLUSTER)/5_fix.log)
+
 $(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
-  $(FLOW_CLUSTER)/5_eco.odb
+  $(FLOW_CLUSTER)/5_fix.odb
 
 $(FLOW_CLUSTER)/6_final.odb $(FLOW_CLUSTER)/6_final.def $(FLOW_CLUSTER)/6_final.v &: $(FLOW_CLUSTER)/6_final.key
 	$(call openroad_stage,flow/chdec_cluster/final.tcl,$(FLOW_CLUSTER)/6_final.log)

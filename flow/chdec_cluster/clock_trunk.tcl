@@ -229,6 +229,7 @@ proc balance_groups {insertion} {
       }
     }
     if {!$added} break
+    join_regions
     detailed_placement
   }
 }

@@ -1,6 +1,7 @@
 set_thread_count 4
 read_db build/flow/chdec_cluster/3_place.odb
 source flow/libraries.tcl
+source flow/regions.tcl
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -65,6 +66,16 @@ proc split_clock_fanout {} {
 }
 split_clock_fanout
 global_connect
+join_regions
+detailed_placement
+
+# TRUNK REPEATERS
+# The trunk's long wires get their repeaters before the balance: on run Y the later repair put four on the
+# 3.8 mm wire to the TAP region's group, which then came 0.78 ns early against the port registers' mean.
+# Signal nets are repaired here too, as below.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1500
+join_regions
 detailed_placement
 
 # CLOCK GROUP BALANCE
@@ -96,6 +107,7 @@ repair_timing -hold -hold_margin 0.1 -skip_pin_swap
 # Repair after the tree leaves new wires between the strips, most of them behind repeaters that it put in
 # the north strip, and they are cut at the channels too.
 source flow/chdec_cluster/feedthrough.tcl
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 set_thread_count 4
 read_db build/flow/chdec_cluster/4_cts.odb
 source flow/libraries.tcl
+source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -30,6 +31,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_core*] -
 # REPAIR
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1500
 global_route -start_incremental
+join_regions
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -37,6 +39,7 @@ estimate_parasitics -global_routing
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
+join_regions
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt

@@ -1,6 +1,7 @@
 set_thread_count 4
 read_db build/flow/chdec_cluster/2_pdn.odb
 source flow/libraries.tcl
+source flow/regions.tcl
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -139,9 +140,10 @@ source flow/chdec_cluster/scan_chains.tcl
 source flow/ties.tcl
 
 # PORT BUFFERS
-# Each output port gets a buffer of its own, after the chains have taken their scan_out ports, so that no
-# port meets a register or a partition pin directly.
-buffer_ports -outputs
+# Each port but the clocks gets a buffer of its own, after the chains have taken their scan_out ports, so
+# that no port meets a register or a partition pin directly (on run Y, scan_in[0] to scan_in[3] and
+# m_axis_tready met them once their paths took no repair).
+buffer_ports
 
 # OUTPUT REGISTERS
 # The west pins lie in the TAP region, which the legaliser keeps for the TAP's group: on top run L it moved
@@ -201,6 +203,7 @@ repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 source flow/chdec_cluster/feedthrough.tcl
 
 # LEGALISATION
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
