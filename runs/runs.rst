@@ -319,6 +319,35 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; antenna 0
      - 70% of the strips
      - 
+   * - core T7
+     - run T6's routed database; ECO again; electrical stage (channel blockages kept); GDS; whole sign-off
+     - +0.011 (sign-off)
+     - 0.00 (sign-off)
+     - +0.076 (sign-off)
+     - 0
+     - router 0; DRC 0; LVS clean; antenna 0
+     - 77% with SRAMs
+     - 839,500
+   * - core T9
+     - run T7 with the channel blockages opened in the stage, 50 um load reach, 0.17 ns clock limit; GDS;
+       whole sign-off: SIGNOFF PASS
+     - +0.017 (sign-off)
+     - 0.00 (sign-off)
+     - +0.075 (sign-off)
+     - 0
+     - router 0; DRC 0; LVS clean; antenna 0
+     - 77% with SRAMs
+     - 839,600
+   * - top Y
+     - on run T6's views; scan_in false path, region joins, electrical stage; GDS; sign-off of timing,
+       routing, antenna, grid and IR groups
+     - +0.45 (sign-off)
+     - 0.00 (sign-off)
+     - +0.05 (sign-off)
+     - 0
+     - router 0; antenna 0
+     - 69% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -330,7 +359,8 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 (partition run L and the top runs K and L), ``core_pin_window.rst`` (the odd
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
-and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X). Sign-off figures of run I come from
+and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
+runs T7 to T9 and top run Y). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.

@@ -18,15 +18,15 @@ chdec_cluster,wire_length_um,4.92928e+06
 chdec_core,bench_block_cycles,6424
 chdec_core,bench_workload_from_ns,80015
 chdec_core,bench_workload_to_ns,272735
-chdec_core,cell_area_um2,838959
+chdec_core,cell_area_um2,839603
 chdec_core,core_area_um2,2.11437e+06
 chdec_core,die_area_um2,2.12703e+06
 chdec_core,excepted_endpoints,0
 chdec_core,exceptions,5
-chdec_core,hold_slack_ns,0.092396
+chdec_core,hold_slack_ns,0.075362
 chdec_core,period_ns,10
-chdec_core,power_mw,61.7035
-chdec_core,setup_slack_ns,0.025524
+chdec_core,power_mw,61.7152
+chdec_core,setup_slack_ns,0.016667
 chdec_core,synth_cells,40384
 chdec_core,timed_endpoints,40486
-chdec_core,wire_length_um,3.5212e+06
+chdec_core,wire_length_um,3.51568e+06
