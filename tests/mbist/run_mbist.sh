@@ -96,7 +96,8 @@ rm -rf "${out:?}/obj"
 mkdir -p "$out/obj"
 timeout "$limit" verilator --binary --timing -j 2 -O2 --top-module tb_mbist -DFUNCTIONAL \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  -Mdir "$out/obj" -o tb_mbist tests/mbist/tb_mbist.sv "${design[@]}" "${macros[@]}" \
+  -Mdir "$out/obj" -o tb_mbist tests/mbist/tb_mbist.sv tests/mbist/sram_pin_check.sv "${design[@]}" \
+  "${macros[@]}" \
   "$faults/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$faults/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$out/cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; fail "build failed, see $out/build.log"; }
@@ -113,13 +114,15 @@ run() {
     > "$log" 2>&1 || status=$?
   if [ "$status" -eq 0 ] && grep -q '^MBIST PASS' "$log" && ! grep -q '^ERROR' "$log" \
      && [ "$(grep -c '^FAULT_ARMED port B address 777 ' "$log")" -eq "$armed" ] \
-     && [ "$(grep -c '^FAULT_ARMED port A address 63 ' "$log")" -eq "$armed" ]; then
+     && [ "$(grep -c '^FAULT_ARMED port A address 63 ' "$log")" -eq "$armed" ] \
+     && [ "$(grep -c '^SRAM_RUN ' "$log")" -eq 20 ]; then
     passed=$((passed + 1))
     echo "PASS $name: $(grep '^MBIST_STATUS' "$log")"
   else
     failed=$((failed + 1))
     echo "FAIL $name (exit $status), see $log"
     grep -E '^(ERROR|MBIST|FAULT_ARMED)' "$log" | head -20 || true
+    echo "$(grep -c '^SRAM_RUN ' "$log") of 20 memories ran their March C- operations"
   fi
 }
 

@@ -65,6 +65,7 @@ module tb_mbist;
   );
 
   int errors = 0;
+  bit march_armed = 0;      // the SRAM pin checks judge from the start on
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -166,6 +167,7 @@ module tb_mbist;
 
     // RUN
     ir_load(IR_CTRL);
+    march_armed = 1;
     dr_scan(2, 32'd1, out);
     started = $realtime;
     ir_load(IR_STATUS);
