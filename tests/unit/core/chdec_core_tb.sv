@@ -109,6 +109,20 @@ module chdec_core_tb;
   assign beta_valid[4] = 1'b0;
   assign beta_link[4] = termination;
 
+  // A metric between cores is defined only in its strobe cycle, so the receivers see noise in every other
+  // cycle. Core 3's termination metric is held for the whole half-iteration and stays as it is.
+  logic [METRIC_BITS-1:0] link_noise;
+  logic [METRIC_BITS-1:0] alpha_received [5];
+  logic [METRIC_BITS-1:0] beta_received [5];
+
+  always @(posedge clk)
+    link_noise <= {$urandom, $urandom};
+
+  for (genvar c = 0; c < 5; c++) begin : g_link
+    assign alpha_received[c] = alpha_valid[c] ? alpha_link[c] : link_noise;
+    assign beta_received[c] = (beta_valid[c] || c == 4) ? beta_link[c] : link_noise;
+  end
+
   // CORES
   for (genvar c = 0; c < 4; c++) begin : g_core
     logic                   apd_rd_req;
@@ -187,11 +201,11 @@ module chdec_core_tb;
       .apd_wr_sys_odd      (apd_wr_sys_odd),
       .apd_wr_hd_odd       (apd_wr_hd_odd),
       .nbw_alpha_valid     (alpha_valid[c]),
-      .nbw_alpha           (alpha_link[c]),
+      .nbw_alpha           (alpha_received[c]),
       .nbw_beta_valid      (beta_valid[c]),
       .nbw_beta            (beta_link[c]),
       .nbe_beta_valid      (beta_valid[c + 1]),
-      .nbe_beta            (beta_link[c + 1]),
+      .nbe_beta            (beta_received[c + 1]),
       .nbe_alpha_valid     (alpha_valid[c + 1]),
       .nbe_alpha           (alpha_link[c + 1]),
       .bist_en             (bist_en),
