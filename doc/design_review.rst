@@ -78,14 +78,16 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
      - serious
      - Port A, then port B; collars skip addresses beyond their depth.
      - MBIST simulation with a port-B-only fault and a top-address FM fault (``make mbist-netlist``), on the
-       RTL so far and on the final netlist once it exists
+       RTL so far and on the final netlist once it exists. It also counts each SRAM's BIST operations and
+       checks the port order at the SRAM pins
    * - 11
      - MBIST entered in mid-traffic freezes the decoder and resumes on cleared memories; ``rst_n`` cannot
        leave MBIST.
      - serious
      - MBIST starts only when idle, else busy; stream ports held; BIST_EN toggles with MEN low; decoder
        cleared on exit; ``rst_n`` aborts.
-     - bench ``test=mbist`` (start during a load and during an output, ``rst_n`` during MBIST)
+     - bench ``test=mbist`` (start during a load and during an output, ``rst_n`` during MBIST), and MEN
+       around each BIST_EN change at the SRAM pins in the MBIST simulation
    * - 12
      - TDO launches on the falling edge, and a 20 ns budget against the next rising edge leaves the inside
        no time.
