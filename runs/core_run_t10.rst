@@ -54,3 +54,72 @@ The whole sign-off run (``signoff run signoff/chdec_core.toml -j 8 --record``) g
 
 ``make test-scan-in SCAN_IN_DB=build/flow/chdec_core/6_final.odb`` passes on run T10 and fails its faulty
 case. The layout picture is run T9's (``core_route_t9.png``), since the database is the same.
+
+Top run Z3
+==========
+
+Top run Z3 is the top's flow of commit b7546ec on run T10's views, built by ``make flow-cluster-gds`` from
+an empty build folder. It is the first top with input port buffers and with the long-wire repair ahead of
+the group balance in its tree stage to reach detailed routing. The flow's own figures (its ``flow`` mode, with
+``test_mode`` and ``scan_en`` free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage
+     - figure
+   * - placement
+     - worst setup -2.02 ns, hold -1.12 ns
+   * - tree
+     - worst setup -1.29 ns, hold +0.11 ns; the one setup miss is ``u_core0/rst_n`` in the flow mode
+   * - global route
+     - no overflow (Metal3 22.4% used); worst setup -2.00 ns at ``u_core0/rst_n``, hold -0.47 ns
+   * - detailed route
+     - 0 violations after 29.6 minutes; 72 antenna nets
+   * - first antenna round
+     - 117 diodes; the detailed route went from 5,178 violations to 96 in three iterations, and then spent
+       over 30 minutes in one worker of its fourth iteration (guide tiles) at one thread
+
+A stack read by ``gdb`` showed the worker in the maze search of a single net
+(``FlexGridGraph::search`` under ``FlexDR::guideTilesFlow``). We stopped the run, since the session had no time
+left for the ECO, the electrical stage and a sign-off run after it. Top run Z3 therefore has no sign-off
+figures, and the top's figures in the README remain those of runs Y, X and L.
+
+Partition maps
+==============
+
+We drew the partition's power-integrity maps from run T10's sign-off output with
+``python3 tests/maps/maps.py --level chdec_core build/signoff/chdec_core/ir
+build/signoff/chdec_core/layout/final.odb --out build/maps_core``. The pictures in ``maps_t10/chdec_core`` and
+the table ``maps_t10/worst.csv`` are that script's output, copied unchanged. They are at the workload's
+power, the peak load that sign-off's IR check uses, and not at the release run, which has not been made.
+``tests/density/density.py`` on the same output passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - rail
+     - worst static drop
+     - worst current density (of 0.7 times the LEF limit)
+     - at (um)
+   * - VDD
+     - 3.75 mV, 0.313%, Metal1
+     - Metal1 36%
+     - drop (771.6, 1050.5), density (1285.4, 846.7)
+   * - VSS
+     - 4.05 mV, 0.338%, Metal1
+     - Metal5 52% (Metal1 45%)
+     - drop (782.4, 948.8), density (30.2, 265.2)
+
+.. image:: maps_t10/chdec_core/VSS.density.png
+   :width: 480
+
+Partition hand-off views
+========================
+
+``make handoff HANDOFF_LEVELS=chdec_core`` on run T10's databases and sign-off run wrote the partition's 19
+files in under three minutes: GDS, the netlists with and without supply pins, the abstract LEF, Liberty and
+SPEF at the slow, typical and fast corners, the SDC of each mode and the maps, listed in
+``build/handoff/MANIFEST.csv``. None of them is committed. The cluster's views wait for a top database.
