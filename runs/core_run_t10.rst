@@ -123,3 +123,25 @@ Partition hand-off views
 files in under three minutes: GDS, the netlists with and without supply pins, the abstract LEF, Liberty and
 SPEF at the slow, typical and fast corners, the SDC of each mode and the maps, listed in
 ``build/handoff/MANIFEST.csv``. None of them is committed. The cluster's views wait for a top database.
+
+Top run Z3's stall
+==================
+
+We ran the top's route stage again on run Z3's global-route database, as a copy of ``route.tcl`` outside the
+repository that only saves the database before each antenna round and writes the router's violations after
+every iteration (``-drc_report_iter_step 1``). It repeated run Z3 iteration by iteration (14,477, 4,179 and so
+on to 0; then 5,178, 486, 366 and 96) and entered the same fourth iteration, where we stopped it.
+
+The 96 violations after the third iteration (72 shorts, 24 spacing) lie almost all in one spot:
+
+- 87 of them within (3,750 to 3,800, 250 to 300) um on Metal2 to Metal5, on the nets of ``u_xbar_odd``, the
+  south strip's odd crossbar, and the channel feeds (``feed_28_channel``, ``odd_a_rdata[21]``);
+- that spot is the mouth of the 30 um channel between ``u_core1`` (which ends at x = 3,786 um) and ``u_core2``
+  (which starts at x = 3,816 um), just below the partitions' south edge at y = 298 um;
+- the antenna round put 16 of its diodes in the 150 x 80 um box there, against 1 to 7 in each of the four
+  boxes of the same size beside it along the strip.
+
+So the round's diodes crowd the channel mouth, where the partitions' south pins and the channel's wires
+already meet, and the router's repair of that spot does not converge. The fixes we see, not yet tried:
+repair the antennas at global route, so that the diodes are placed and legalised with the other cells
+before any detailed route, and keep the cells of the south strip off the channel mouths at placement.
