@@ -142,6 +142,13 @@ The 96 violations after the third iteration (72 shorts, 24 spacing) lie almost a
   boxes of the same size beside it along the strip.
 
 So the round's diodes crowd the channel mouth, where the partitions' south pins and the channel's wires
-already meet, and the router's repair of that spot does not converge. The fixes we see, not yet tried:
-repair the antennas at global route, so that the diodes are placed and legalised with the other cells
-before any detailed route, and keep the cells of the south strip off the channel mouths at placement.
+already meet, and the router's repair of that spot does not converge.
+
+The global route stage already repairs antennas on the route estimate with a 30% margin, and left none
+there (258 nets at first, 102 diodes). ``check_antennas -verbose`` on the saved database after the first
+detailed route lists 72 nets. We read the pins of 50 of them: nearly all are long nets along the south strip
+(``u_xbar_odd``, ``u_xbar_even``, ``u_term``, the partitions' south pins) or the north strip (``u_loader``),
+spanning 400 to 1,000 um, such as ``u_xbar_odd/net14797`` from x = 3,063 to 4,090 um. The detailed route
+lays more of them on a low layer than the estimate did. The fixes we see, not yet tried: a shorter maximum
+wire length in the top's repair (now 1,500 um), so that repeaters cut these nets before the route, and
+keeping the cells of the south strip off the channel mouths at placement.
