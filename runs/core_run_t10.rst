@@ -1,6 +1,6 @@
-===============================================================
+=================================================================
 Partition run T10 and top run Z3: both levels from an empty build
-===============================================================
+=================================================================
 
 Run T9 took run T6's routed database through the ECO and the electrical stage again, so its figures had not
 yet come from one build of the flow from synthesis. We built both levels again from an empty build folder
@@ -148,7 +148,8 @@ The global route stage already repairs antennas on the route estimate with a 30%
 there (258 nets at first, 102 diodes). ``check_antennas -verbose`` on the saved database after the first
 detailed route lists 72 nets. We read the pins of 50 of them: nearly all are long nets along the south strip
 (``u_xbar_odd``, ``u_xbar_even``, ``u_term``, the partitions' south pins) or the north strip (``u_loader``),
-spanning 400 to 1,000 um, such as ``u_xbar_odd/net14797`` from x = 3,063 to 4,090 um. The detailed route
-lays more of them on a low layer than the estimate did. The fixes we see, not yet tried: a shorter maximum
+spanning 400 to 1,000 um, such as ``u_xbar_odd/net14797`` from x = 3,063 to 4,090 um. We did not read
+which layers carry them, so that the detailed route breaks the ratio where the estimate did not is not
+yet explained. The fixes we see, not yet tried: a shorter maximum
 wire length in the top's repair (now 1,500 um), so that repeaters cut these nets before the route, and
 keeping the cells of the south strip off the channel mouths at placement.
