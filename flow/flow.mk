@@ -285,11 +285,17 @@ $(FLOW_CLUSTER)/5_global_route.key: flow/chdec_cluster/global_route.tcl flow/reg
 $(FLOW_CLUSTER)/5_global_route.odb: $(FLOW_CLUSTER)/5_global_route.key
 	$(call openroad_stage,flow/chdec_cluster/global_route.tcl,$(FLOW_CLUSTER)/5_global_route.log)
 
-$(FLOW_CLUSTER)/5_route.key: flow/chdec_cluster/route.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+$(FLOW_CLUSTER)/5_droute.key: flow/chdec_cluster/route.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
   $(FLOW_CLUSTER)/5_global_route.odb
 
+$(FLOW_CLUSTER)/5_droute.odb: $(FLOW_CLUSTER)/5_droute.key
+	$(call openroad_stage,flow/chdec_cluster/route.tcl,$(FLOW_CLUSTER)/5_droute.log)
+
+$(FLOW_CLUSTER)/5_route.key: flow/chdec_cluster/antenna.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+  $(FLOW_CLUSTER)/5_droute.odb
+
 $(FLOW_CLUSTER)/5_route.odb: $(FLOW_CLUSTER)/5_route.key
-	$(call openroad_stage,flow/chdec_cluster/route.tcl,$(FLOW_CLUSTER)/5_route.log)
+	$(call openroad_stage,flow/chdec_cluster/antenna.tcl,$(FLOW_CLUSTER)/5_route.log)
 
 # TOP ECO
 # The port paths' setup and hold and the capacitance and slew misses are repaired on the routed database with

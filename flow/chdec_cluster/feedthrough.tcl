@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
 set cores {}
 foreach inst [$block getInsts] {
@@ -117,11 +118,18 @@ foreach entry [lsort -integer -index 0 $crossing] {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
   }
+  # Channel wire diode: on top run Z3 the router took 12 of these 1.3 mm wires up a layer on their way, which
+  # left the far buffer's gate over the antenna ratio (up to 384 against 200); the diodes that the routed
+  # round then put at the crowded mouths stalled its next route. Each far buffer gets its diode here.
+  set diode [odb::dbInst_create $block $diode_master feed_${count}_diode]
+  $diode setLocation [expr {$x + [$feed_master getWidth] / 2}] $far_y
+  $diode setPlacementStatus PLACED
   set channel_net [odb::dbNet_create $block feed_${count}_channel]
   set far_net [odb::dbNet_create $block feed_${count}_far_net]
   [$near findITerm A] connect $net
   [$near findITerm X] connect $channel_net
   [$far findITerm A] connect $channel_net
+  [$diode findITerm A] connect $channel_net
   [$far findITerm X] connect $far_net
   foreach load $far_loads {
     $load disconnect

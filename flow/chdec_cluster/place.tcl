@@ -24,12 +24,14 @@ foreach inst [$block getInsts] {
   }
 }
 set held {}
-set south_units {u_seq u_qpp u_xbar_even u_xbar_odd u_stop u_term u_output u_test u_rst_sync u_south_rst_sync
-  u_west_rst_sync}
+set south_units {u_seq u_qpp u_xbar_even u_xbar_odd u_stop u_term u_output u_test u_south_rst_sync u_west_rst_sync}
 # The loader and its register stages belong north whatever the first pass chose: on top run V it put 401 of
 # u_load_stage0's cells south, whose wires then went round core 0 to its ld_ pins, and global route
 # overflowed. They are held in the north strip for the second pass.
-set north_units {u_loader u_load_stage0 u_load_stage1 u_load_stage2 u_load_stage3 u_north_rst_sync}
+# The central reset synchroniser is held north too, beside the rst_n pin and five of its seven loads (the
+# partitions' rst_n pins and the north synchroniser). On top run Z3 it stood in the south strip, 0.9 mm from
+# the west end, and its tree wound through four channels to u_core0/rst_n: 8.6 ns, -2.0 ns at global route.
+set north_units {u_loader u_load_stage0 u_load_stage1 u_load_stage2 u_load_stage3 u_north_rst_sync u_rst_sync}
 set die [$block getDieArea]
 set north_middle [expr {($core_top + [$die yMax]) / 2}]
 set north_cells {}
@@ -118,7 +120,8 @@ foreach inst $north_cells {
 
 # LOCAL RESET SYNCHRONISERS
 # The north and south strips' synchronisers stand at the middle of their strips, so that each region's reset
-# tree reaches both ends in the same time; the west one stays beside the test logic.
+# tree reaches both ends in the same time; the west one stays beside the test logic. The central one stands
+# between the rst_n pin and the north synchroniser.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set core_bottom [$die yMax]
 foreach inst [$block getInsts] {
@@ -129,6 +132,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   switch -glob -- [$inst getName] {
     u_north_rst_sync/* { $inst setLocation $middle [expr {($core_top + [$die yMax]) / 2}] }
+    u_rst_sync/* { $inst setLocation $middle [expr {[$die yMax] - round(25 * $dbu)}] }
     u_south_rst_sync/* { $inst setLocation $middle [expr {([$die yMin] + $core_bottom) / 2}] }
   }
 }
