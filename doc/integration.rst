@@ -14,6 +14,59 @@ Placement and pins
 - Signals use Metal1 to Metal5. TopMetal2 is free for the chip's supply trunks, and the cluster puts nothing
   on it.
 
+The outline is 7,603.68 x 1,689.66 um. The pin positions below are those of top run Z4's database, as
+``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the full list, one row a pin, as
+``chdec_cluster_pins.csv``). Positions are pin centres from the outline's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``s_axis_*``
+     - 68
+     - north
+     - Metal2
+     - x 3,676.8 to 3,741.1
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - Metal2
+     - x 3,801.6 to 3,816.0
+   * - ``m_axis_*``
+     - 36
+     - south
+     - Metal2
+     - x 3,785.3 to 3,818.9
+   * - ``ctl_done``, ``ctl_error``
+     - 2
+     - west
+     - Metal3
+     - y 250.3 to 257.9
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+     - west
+     - Metal3
+     - y 258.7 to 288.1
+   * - ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - 44
+     - west
+     - Metal3
+     - y 246.1 to 287.3
+   * - ``VDD`` taps
+     - 5
+     - face
+     - TopMetal1
+     - x 385.52, 2,090.24, 3,794.96, 5,499.68, 7,204.40 at y 844.83
+   * - ``VSS`` taps
+     - 5
+     - face
+     - TopMetal1
+     - x 399.52, 2,104.24, 3,808.96, 5,513.68, 7,218.40 at y 844.83
+
 Supply
 ======
 

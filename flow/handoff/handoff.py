@@ -20,6 +20,7 @@ KINDS = [
     (r"(\w+)/\1_(slow|typical|fast)\.lib", "Liberty"),
     (r"(\w+)/\1_(slow|typical|fast)\.spef", "SPEF"),
     (r"(\w+)/\1_(func|shift|mbist)\.sdc", "SDC"),
+    (r"(\w+)/\1_pins\.csv", "pin positions and layers"),
     (r"maps/(\w+)/(VDD|VSS)\.drop\.png", "static drop map"),
     (r"maps/(\w+)/(VDD|VSS)\.density\.png", "current density map"),
     (r"maps/worst\.csv", "worst drop and density by rail and layer"),
@@ -104,6 +105,9 @@ def hand_off(level, build, signoff, out, work):
     session("flow/handoff/netlists.tcl", scratch / "netlists.log", HANDOFF_DB=database,
             NETLIST=views / f"{level}.v", PG_NETLIST=views / f"{level}.pg.v")
     print(f"{views / level}.v and .pg.v from {database}")
+
+    session("flow/handoff/pins.tcl", scratch / "pins.log", HANDOFF_DB=database, PINS_CSV=views / f"{level}_pins.csv")
+    print(f"{views / level}_pins.csv from {database}")
 
     # ABSTRACT
     # The partition's are the flow's own, the ones that the top was built on.

@@ -1,0 +1,76 @@
+========================================================
+Top run Z4: the reset tree held north, channel diodes
+========================================================
+
+Top run Z3 (``core_run_t10.rst``) placed and routed on partition run T10's views, but missed setup by 2.0 ns
+at ``u_core0/rst_n`` and stalled in its first antenna round. We read both causes before this run, and top
+run Z4 is the top's flow of commit c3e7a30 on the same views, built by ``make flow-cluster-gds`` from the
+saved synthesis, floorplan and grid of run Z3 (their inputs did not change), at four threads a stage.
+
+Causes read on run Z3
+=====================
+
+- Reset tree. ``report_checks -to u_core0/rst_n`` on run Z3's global route gave an arrival of 14.61 ns
+  against 12.64 ns. The central synchroniser ``u_rst_sync`` stood in the south strip at x = 874 um, since the
+  place stage held it with the south units, and its output wound north through feedthrough ``feed_88`` in
+  the channel between ``u_core0`` and ``u_core1``, east to x = 3,647 um, back west along the north strip and
+  twice more between the strips: 21 buffers and 8.6 ns. The path is a ``clk`` path in every sign-off mode
+  (into the partition's own reset synchroniser), not the flow mode's alone, as the record of run Z3 said.
+  Five of its seven loads (the four partitions' ``rst_n`` pins and ``u_north_rst_sync``) and the ``rst_n``
+  port are in the north strip.
+- Antenna round. ``check_antennas -verbose`` on the database after run Z3's first detailed route gave 91
+  pins over the ratio on 72 nets: 65 on Metal3, 20 on Metal4 and 6 on Metal2, ratios 203 to 1,459 against
+  200. Twelve were channel wires (``feed_*_channel``, about 1.3 mm each) into the far buffer's gate, at
+  ratios of 341 to 384. The global route's check had given those wires no miss, since there the whole wire
+  lay on one layer with the near buffer's diffusion on it; the detailed route took each up or down a layer on
+  the way. The routed round put their diodes beside the far buffers, at the channel mouths, and the route
+  after it stalled there.
+
+Changes (commit c3e7a30)
+========================
+
+- ``u_rst_sync`` is held with the north units and placed beside the ``rst_n`` pin, at the middle of the
+  north strip.
+- Each far buffer of a channel wire gets a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion, which lifts the
+  ratio limit far above any channel wire) when the feedthrough is made.
+- The top's detailed route and its antenna rounds are two stages (``5_droute.odb``, ``5_route.odb``), so that
+  a round that does not converge restarts from the routed database.
+
+Figures
+=======
+
+The flow's own figures (its ``flow`` mode, with ``test_mode`` and ``scan_en`` free):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - run Z3
+     - run Z4
+   * - placement
+     - setup -2.02 ns, hold -1.12 ns
+     - setup +1.41 ns, hold -1.14 ns; 35 feedthroughs
+   * - tree
+     - setup -1.29 ns (``u_core0/rst_n``), hold +0.11 ns
+     - setup +0.02 ns (``u_loader/s_axis_tready``), hold +0.10 ns; 219 feedthroughs in all
+   * - global route
+     - no overflow; setup -2.00 ns, hold -0.47 ns; 258 antenna misses on the estimate, 0 after 241
+       jumpers and 102 diodes
+     - no overflow (Metal3 22.5%, Metal5 15.8% used); setup +0.16 ns (``u_core0/rst_n``), hold -0.30 ns;
+       223 antenna misses on the estimate, 0 after 222 jumpers and 99 diodes
+   * - detailed route
+     - 0 violations after 29.6 minutes; 72 antenna nets
+     - 0 violations after 56.6 minutes; 86 antenna nets
+   * - antenna rounds
+     - first round 117 diodes; its route stalled at 96 violations and was stopped
+     - 161, 4 and 9 diodes for 86, 4 and 2 nets, each route clean; 2 nets left for the ECO; 14 minutes
+
+The detailed route was slower than run Z3's. A second run of the same stage with a report at each
+iteration (``-drc_report_iter_step 1``, stopped after iteration 9) repeated the counts, and placed all 96
+violations of iteration 9 within 3,750 to 3,850 um in x and 250 to 300 um in y: the south mouth of the
+middle channel, where ``u_xbar_odd``'s cells, the channel's feedthrough buffers and their new diodes meet.
+Nets ``u_xbar_odd/net13484`` (33 markers) and ``u_xbar_odd/net13619`` (14) and six channel wires carry
+most of them. The router's tile iterations then spent 18, 6 and about 20 minutes in one worker each before
+reaching 0. We have not yet kept the mouths free of other logic; the placer's soft blockage over them is
+the next change for this cause.
