@@ -1,6 +1,6 @@
-========================================================
-Top run Z4: the reset tree held north, channel diodes
-========================================================
+=====================================================================
+Top runs Z4 and Z5: the reset tree held north, channel diodes, mouths
+=====================================================================
 
 Top run Z3 (``core_run_t10.rst``) placed and routed on partition run T10's views, but missed setup by 2.0 ns
 at ``u_core0/rst_n`` and stalled in its first antenna round. We read both causes before this run, and top
@@ -72,5 +72,46 @@ violations of iteration 9 within 3,750 to 3,850 um in x and 250 to 300 um in y: 
 middle channel, where ``u_xbar_odd``'s cells, the channel's feedthrough buffers and their new diodes meet.
 Nets ``u_xbar_odd/net13484`` (33 markers) and ``u_xbar_odd/net13619`` (14) and six channel wires carry
 most of them. The router's tile iterations then spent 18, 6 and about 20 minutes in one worker each before
-reaching 0. We have not yet kept the mouths free of other logic; the placer's soft blockage over them is
-the next change for this cause.
+reaching 0.
+
+Run Z4's ECO
+============
+
+The ECO read run Z4's extracted wires at -0.48 ns setup (``u_core0/rst_n``) and -0.23 ns hold. Its repair
+resized two cells on that path (+0.53 ns after, short of the ECO's 0.6 ns margin), put in 103 buffers for
+22 slew, 8 fanout and 85 capacitance misses, and 73 hold buffers (+0.10 ns after). Its detailed route ended
+clean after a tile iteration of 9 minutes in one worker. The first antenna round then put 43 diodes on 24
+nets, and the route after it spent 46 minutes in one worker of its third iteration (69 violations) and was
+in its fourth after an hour. We stopped it: at that pace the ECO's later rounds and the electrical stage
+would not have left time for a sign-off run, and the cause was plain.
+
+Top run Z5: channel mouths kept free
+====================================
+
+Run Z5 is run Z4's flow with soft placement blockages, 120 um wide and 80 um deep, at both mouths of each
+of the three channels between the partitions (commit of this record). The global placer keeps logic out of
+them; the legaliser, which ignores soft blockages, still puts the feedthrough buffers and their diodes there.
+We ran its placement, tree, global route and detailed route in a scratch copy of the checkout from run
+Z4's grid database, and, the result being better at every stage, took those databases into the build
+(their stage keys written by ``make`` on the same scripts) and went on there with ``make``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - run Z4
+     - run Z5
+   * - placement
+     - setup +1.41 ns; 35 feedthroughs
+     - setup +1.40 ns, hold -1.11 ns; 24 feedthroughs
+   * - tree
+     - setup +0.02 ns, hold +0.10 ns; 219 feedthroughs
+     - setup +1.36 ns, hold +0.10 ns; 189 feedthroughs
+   * - global route
+     - no overflow, 14.17% used; setup +0.16 ns, hold -0.30 ns; 223 antenna misses on the estimate
+     - no overflow, 13.59% used; setup +0.70 ns, hold -0.24 ns; 192 antenna misses on the estimate, 0
+       after 204 jumpers and 75 diodes
+   * - detailed route
+     - 0 violations after 56.6 minutes (tile iterations of 18, 6 and about 20 minutes); 86 antenna nets
+     - 0 violations after 18.0 minutes, no tile iteration over 3 minutes; 78 antenna nets

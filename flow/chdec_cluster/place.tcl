@@ -5,6 +5,32 @@ source flow/regions.tcl
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# CHANNEL MOUTHS
+# Each channel between the partitions ends in the strips in a mouth that its wires, its feedthrough buffers
+# and their diodes fill. On top run Z4 the placer put u_xbar_odd's cells at the south mouth of the middle
+# channel too, and every late violation of the detailed route lay there (96 of 96 at iteration 9, then 57
+# minutes in all). Soft blockages keep the placer's logic out of each mouth; the legaliser, which ignores
+# them, still puts the feedthrough buffers there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+set mouth_half [expr {round(60 * $dbu)}]
+set mouth_depth [expr {round(80 * $dbu)}]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  set x [expr {([$west xMax] + [$east xMin]) / 2}]
+  foreach {low high} [list [expr {[$west yMin] - $mouth_depth}] [$west yMin] [$west yMax] [expr {[$west yMax] + $mouth_depth}]] {
+    set blockage [odb::dbBlockage_create $block [expr {$x - $mouth_half}] $low [expr {$x + $mouth_half}] $high]
+    $blockage setSoft
+  }
+}
+puts "channel mouth blockages: [llength [$block getBlockages]]"
+
 # GLOBAL PLACEMENT
 # The strips hold few cells for their area, which the crossbars' wires set, so the density target keeps
 # each unit together near its pins instead of spreading it over the strip.
