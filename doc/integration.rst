@@ -115,7 +115,29 @@ Test
 ====
 
 - Scan: 21 chains of muxed-D flops, chains 0 to 15 through the four cores, 16 to 19 in the top's ``clk``
-  domain and 20 in its ``tck`` domain. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high.
+  domain and 20 in its ``tck`` domain. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The
+  lengths below are those that ``make scan-shift`` shifted through top run Z5's final netlist with partition
+  run T10's (26,797 scan flops, all on chains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - shift cycles
+   * - 0 to 15 (``scan_in[0]`` to ``scan_in[15]``, four a core)
+     - ``clk``
+     - 1,501 or 1,502 (0, 4, 8 and 12: 1,502)
+     - as the length
+   * - 16 to 19
+     - ``clk``
+     - 658, 674, 674, 674
+     - as the length
+   * - 20
+     - ``tck``
+     - 97
+     - 96
 - ``rst_n`` must be asserted after power-up. ``test_mode`` may change only while ``rst_n`` is low, and
   ``rst_n`` must then stay low for at least its minimum length, because scan leaves the reset synchronisers
   in any state. Scan does not cover the release path of ``rst_n`` between the synchronisers.

@@ -115,3 +115,92 @@ Z4's grid database, and, the result being better at every stage, took those data
    * - detailed route
      - 0 violations after 56.6 minutes (tile iterations of 18, 6 and about 20 minutes); 86 antenna nets
      - 0 violations after 18.0 minutes, no tile iteration over 3 minutes; 78 antenna nets
+   * - antenna rounds
+     - 161, 4 and 9 diodes for 86, 4 and 2 nets; 2 nets left; 14 minutes
+     - 160, 19 and 10 diodes for 78, 6 and 2 nets, each route clean within four iterations; 2 nets left;
+       22 minutes
+   * - ECO
+     - stopped in its first antenna round's route (see above)
+     - extracted: setup +0.80 ns, hold -0.20 ns before; 118 buffers and 11 resized cells for 22 slew, 8
+       fanout and 85 capacitance misses, 99 hold buffers (+0.10 ns); route clean; four antenna rounds with
+       54, 8, 19 and 3 diodes for 38, 5, 3 and 2 nets, each route clean; 0 antenna nets; extracted again:
+       setup -0.29 ns at ``u_load_stage1/ld_wdata[63]``, hold +0.10 ns; 47 minutes
+   * - electrical stage
+     - not reached
+     - 5 nets with a pin over its limit: 1 tie cell, 2 driver buffers; setup -0.29 ns, hold +0.06 ns; 8 minutes
+
+Run Z5's GDS was written at 12:23, 3 hours 35 minutes after the session's first step. The routed layout
+(``cluster_route_z5.png``, drawn from the GDS by ``flow/snapshot.py`` with the cell outlines hidden) shows
+the partitions' own routing inside the top.
+
+Sign-off checks of run Z5
+=========================
+
+A whole sign-off run of the top takes longer than the time that was left, so we ran its checks in two parts
+at once, each with its own output folder: the DRC alone (``--only drc -j 5``, ``build/signoff_z5/drc``) and
+every check of the logic, layout, timing and project groups but the bench, coverage and mutants, which do
+not read the layout (``--only gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
+-j 9``, ``build/signoff_z5/chdec_cluster``), with partition run T10's whole sign-off output beside it.
+These are not a sign-off run; the figures stand as run Z5's until a whole run repeats them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - run Z5
+   * - slack
+     - FAIL: setup -0.290 ns at one endpoint in func and mbist, ``u_loader/ld_wdata[63]`` to
+       ``u_load_stage1/ld_wdata[63]``; hold met everywhere (worst +0.060 ns, fast corner); shift setup
+       +6.99 ns
+   * - clocks
+     - port skew 0.593 ns against 0.5 (``scan_end_q[1]`` at 4.602 ns, mean 5.196 ns, 19 of 163 port
+       registers over); clock slew met
+   * - electrical
+     - slew 3.063 ns against 2.507 at ``ANTENNA_22/A`` and ``ANTENNA_23/A``; 306.3 fF against 300 at
+       ``u_term/beta[31]``; every port buffered
+   * - routing, antenna, grid, placement, macros
+     - pass
+   * - IR drop
+     - pass: 0.55% on each rail against 0.6%, from the five taps of each rail
+   * - power, corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - size, equiv, rtl, structure, crossings
+     - pass
+   * - LVS
+     - pass, the partition a black box judged by its own run; the pending row of runs I and L is gone
+   * - gatesim
+     - pass: 22 of 22, on the synthesised and the final netlist, from three random starts and from all ones,
+       with the partition simulated by its final netlist; the ``tool:`` row of runs H to J is gone
+   * - levels
+     - pass on the partition's item (its whole run on run T10, on this GDS and RTL); the run failed the check
+       only on the pending row that said it had not been judged, which is gone
+   * - goals
+     - outline goal met; ``bench_block_cycles`` not measured, since the bench did not run in this part
+   * - DRC
+     - (see below)
+
+The setup miss is the ECO's own. The path's first cell after the loader's register is ``fanout17140``, a
+``sg13g2_dlygate4sd3_1`` that drives 8 loads and 242 fF with a slew of 1.52 ns and takes 1.84 ns. It is not
+in the routed database (``5_route.odb``); it first appears in ``5_eco.odb``, where the ECO's design repair,
+fixing 8 fanout misses, used the delay cell as a buffer. The electrical stage then split that net's load
+(``electrical_2``) but left the cell. The diodes ``ANTENNA_22`` and ``ANTENNA_23`` came from the ECO's
+antenna rounds. Both want a last scripted ECO on the final database: the delay cell swapped for a buffer,
+with hold kept by delay cells at the load pins that need them, and the diodes' driver sized up.
+
+Own checks on run Z5
+====================
+
+From the sign-off output above, with partition run T10's beside it:
+
+- ``make density SIGNOFF_OUT=build/signoff_z5``: passes at both levels; the top's worst is VDD Metal5 at
+  69% of the bar (0.965 mA/um at 2,097.3, 798.2 um, beside a tap), VSS Metal1 45%, VSS TopVia1 43%.
+- ``make scan-shift SIGNOFF_OUT=build/signoff_z5``: passes; 26,797 scan flops, all on chains; partition
+  chains of 1,501 or 1,502 flops, top chains of 658, 674, 674, 674 and 97 (tck, 96 cycles).
+- ``make reset4`` on run Z5's final netlist with partition run T10's: passes.
+- ``make maps CLUSTER_SIGNOFF=build/signoff_z5/chdec_cluster``: the maps of both rails of the top are in
+  ``maps_z5/chdec_cluster``, with the worst point of each rail and layer of both levels in
+  ``maps_z5/worst.csv``. The top's worst static drop is 6.55 mV (0.546%) on each rail, VDD in the south
+  strip below the middle channel and VSS in the north strip; its worst current density is VDD Metal5 at 69%
+  of the bar beside the tap at x = 2,090 um.

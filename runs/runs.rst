@@ -358,6 +358,25 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; DRC 0; LVS clean; antenna 0
      - 77% with SRAMs
      - 839,600
+   * - top Z4
+     - on run T10's views; central reset synchroniser north, channel diodes; routed and antenna rounds;
+       ECO stopped in its first antenna route
+     - +0.16 (global route)
+     - 0.00
+     - -0.30 (global route)
+     - 0
+     - router 0; 2 antenna nets before the ECO
+     - 70% of the strips
+     - 
+   * - top Z5
+     - run Z4 with the channel mouths kept free; GDS; sign-off checks in two parts, not a whole run
+     - -0.290 (sign-off)
+     - -0.290 (sign-off)
+     - +0.060 (sign-off)
+     - 0
+     - router 0; antenna 0; LVS clean
+     - 70% of the strips
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -370,7 +389,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
