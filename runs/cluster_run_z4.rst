@@ -179,7 +179,9 @@ These are not a sign-off run; the figures stand as run Z5's until a whole run re
    * - goals
      - outline goal met; ``bench_block_cycles`` not measured, since the bench did not run in this part
    * - DRC
-     - (see below)
+     - pass: 3 of 3 items in 1,532 s, the partition a black box judged by its own run; the kit's extra rules
+       not run (``decks.extra_rules = false``); nothing fails under the ``tool:`` row of the SRAMs' off-grid
+       pins, which is gone
 
 The setup miss is the ECO's own. The path's first cell after the loader's register is ``fanout17140``, a
 ``sg13g2_dlygate4sd3_1`` that drives 8 loads and 242 fF with a slew of 1.52 ns and takes 1.84 ns. It is not
@@ -204,3 +206,17 @@ From the sign-off output above, with partition run T10's beside it:
   ``maps_z5/worst.csv``. The top's worst static drop is 6.55 mV (0.546%) on each rail, VDD in the south
   strip below the middle channel and VSS in the north strip; its worst current density is VDD Metal5 at 69%
   of the bar beside the tap at x = 2,090 um.
+- ``make flat-timing SIGNOFF_OUT=build/signoff_z5``: fails. In func at the slow corner setup misses by
+  0.725 ns from ``scan_in[12]`` into ``u_core3``'s scan inputs (and 0.473, 0.436 ns from ``scan_in[15]``
+  and ``scan_in[14]``): the top's false path to the partitions' ``scan_in`` pins, which ``tests/scan_in``
+  proves, names a pin that is no endpoint once the partition is flat, so this check times what the SDC
+  excepts. The ECO's delay cell gives -0.290 ns as at the top alone. Hold misses by 0.274 ns (slow) and
+  0.088 ns (fast) from ``s_axis_tlast`` and ``s_axis_tdata`` into ``u_loader``'s input registers, where the
+  top alone meets hold by +0.060 ns; we have not read why. tdo comes 1.45 ns after tck's fall (10 ns
+  allowed), and ``test_mode`` and ``scan_en`` free at the shift period meet by 4.68 ns.
+- ``make mbist-netlist`` on both final netlists: March C- passes on all 20 SRAMs, clean (status 0000002)
+  and with the two planted faults (0081006, both found), but the SRAM-pin checks report ``BIST_EN``
+  changing in the same step as ``MEN`` at ``u_core1``'s ``u_llr_ram`` and ``u_ap_odd_ram``, so both runs
+  count as failed; the RTL run fails the same way at its default seed. A probe that built the bench with
+  Verilator's ``--x-initial-edge``, so that a reset asserted from the start would clear the flops, stopped
+  at time 0 on an RTL assertion and was not kept.
