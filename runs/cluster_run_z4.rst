@@ -89,7 +89,7 @@ Top run Z5: channel mouths kept free
 ====================================
 
 Run Z5 is run Z4's flow with soft placement blockages, 120 um wide and 80 um deep, at both mouths of each
-of the three channels between the partitions (commit of this record). The global placer keeps logic out of
+of the three channels between the partitions (commit 8f497d8). The global placer keeps logic out of
 them; the legaliser, which ignores soft blockages, still puts the feedthrough buffers and their diodes there.
 We ran its placement, tree, global route and detailed route in a scratch copy of the checkout from run
 Z4's grid database, and, the result being better at every stage, took those databases into the build
@@ -141,8 +141,8 @@ at once, each with its own output folder: the DRC alone (``--only drc -j 5``, ``
 every check of the logic, layout, timing and project groups but the bench, coverage and mutants, which do
 not read the layout (``--only gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,
 antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
--j 9``, ``build/signoff_z5/chdec_cluster``), with partition run T10's whole sign-off output beside it.
-These are not a sign-off run; the figures stand as run Z5's until a whole run repeats them.
+-j 9``, ``build/signoff_z5/chdec_cluster``), with partition run T10's whole sign-off output beside it, on
+commit 8f497d8. These are not a sign-off run; the figures stand as run Z5's until a whole run repeats them.
 
 .. list-table::
    :header-rows: 1
