@@ -220,3 +220,11 @@ From the sign-off output above, with partition run T10's beside it:
   count as failed; the RTL run fails the same way at its default seed. A probe that built the bench with
   Verilator's ``--x-initial-edge``, so that a reset asserted from the start would clear the flops, stopped
   at time 0 on an RTL assertion and was not kept.
+
+Hand-off trial
+==============
+
+``make handoff HANDOFF_SIGNOFF=build/signoff_z5`` wrote 38 files from run Z5's and partition run T10's final
+databases and the sign-off output above: for each level the GDS, both netlists, the pin list, the abstract
+LEF, Liberty and SPEF at three corners and the SDC of three modes, and the maps of both levels with their
+table. None of them is committed. The sign-off verdict that it names for the top is that of a partial run.
