@@ -138,6 +138,7 @@ Test
      - ``tck``
      - 97
      - 96
+
 - ``rst_n`` must be asserted after power-up. ``test_mode`` may change only while ``rst_n`` is low, and
   ``rst_n`` must then stay low for at least its minimum length, because scan leaves the reset synchronisers
   in any state. Scan does not cover the release path of ``rst_n`` between the synchronisers.
