@@ -33,9 +33,12 @@ if [ $# -eq 0 ]; then
   for file in rtl/*.sv; do
     [ "$file" = rtl/chdec_pkg.sv ] || design+=("$file")
   done
+  # The bad-input case names RTL signals, so it runs on the RTL only.
+  cases=(tests/cases/mbist_men_high.sv)
 else
   mode=netlist
   design=()
+  cases=()
   for file in "$@"; do
     [ -s "$file" ] || fail "missing or empty netlist $file"
     design+=("$file")
@@ -96,7 +99,7 @@ rm -rf "${out:?}/obj"
 mkdir -p "$out/obj"
 timeout "$limit" verilator --binary --timing -j 2 -O2 --top-module tb_mbist -DFUNCTIONAL \
   --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  -Mdir "$out/obj" -o tb_mbist tests/mbist/tb_mbist.sv tests/mbist/sram_pin_check.sv "${design[@]}" \
+  -Mdir "$out/obj" -o tb_mbist tests/mbist/tb_mbist.sv tests/mbist/sram_pin_check.sv "${cases[@]}" "${design[@]}" \
   "${macros[@]}" \
   "$faults/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$faults/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$out/cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1 \
@@ -128,6 +131,23 @@ run() {
 
 run clean 00000 0
 run faulty 04080 1 +faults
+
+# BAD INPUT
+# With core 2's functional MEN held high across the entry, the pin check must report that memory alone.
+if [ "$mode" = rtl ]; then
+  log=$out/men_high.log
+  timeout "$limit" "$out/obj/tb_mbist" +verilator+rand+reset+2 "+verilator+seed+$seed" +expect_flags=00000 +men_high \
+    > "$log" 2>&1 || true
+  if [ "$(grep -c '^ERROR' "$log")" -eq 1 ] \
+     && grep -q '^ERROR [0-9]* BIST_EN 0 to 1 with MEN 1 before .* tb_mbist\.u_cluster\.u_core2\.u_llr_ram\.' "$log"; then
+    passed=$((passed + 1))
+    echo "PASS men_high: the pin check reports $(grep '^ERROR' "$log" | sed 's/^ERROR //; s/\.u_ram\..*//')"
+  else
+    failed=$((failed + 1))
+    echo "FAIL men_high: the pin check did not report core 2's LLR memory alone, see $log"
+    grep -E '^(ERROR|MBIST)' "$log" | head -10 || true
+  fi
+fi
 
 echo "mbist: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

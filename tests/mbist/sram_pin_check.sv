@@ -24,11 +24,10 @@ module sram_pin_check #(
   // MEN of the port set that BIST_EN selects
   wire selected_men = bist_en ? (a_bist_men || b_bist_men) : (a_men || b_men);
 
-  // From a random start, a collar behind its closed clock gate can hold any value until its clock first
-  // runs, so the checks begin when the testbench sends the start.
+  // Pins hold random start values until the reset, so the checks begin as rst_n is released.
   always @(posedge clk) begin
     if (!armed) begin
-      armed = tb_mbist.march_armed;
+      armed = tb_mbist.pins_armed;
       bist_en_q <= bist_en;
       selected_men_q <= selected_men;
     end else begin

@@ -14,12 +14,19 @@ module tb_mbist;
   logic tck = 1'b0;
   logic rst_n = 1'b1;
   logic trst_n = 1'b1;
+  logic test_mode = 1'b1;
 
-  // Both resets fall at 1 ns, so that every asynchronous reset sees an edge.
+  // Both resets fall at 1 ns, so that every asynchronous reset sees an edge. The reset synchronisers start
+  // from random values too, and one that starts low gives its flops no edge, so a flop behind a clock gate
+  // that is closed in reset would keep its start value, which the cells' level-sensitive clear never
+  // allows. test_mode takes rst_n straight through every synchroniser, so it is held high until 2 ns, with
+  // rst_n low and before the first clock edge.
   initial begin
     #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
   end
 
   always #5 clk = ~clk;
@@ -58,14 +65,14 @@ module tb_mbist;
     .tdi           (tdi),
     .tdo           (tdo),
     .trst_n        (trst_n),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (21'd0),
     .scan_out      (scan_out)
   );
 
   int errors = 0;
-  bit march_armed = 0;      // the SRAM pin checks judge from the start on
+  bit pins_armed = 0;       // SRAM pin checks on
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
@@ -154,6 +161,7 @@ module tb_mbist;
     repeat (12) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    pins_armed = 1;
     repeat (20) @(posedge clk);
     tap_step(1'b0, 1'b0, out[0]);
 
@@ -167,7 +175,6 @@ module tb_mbist;
 
     // RUN
     ir_load(IR_CTRL);
-    march_armed = 1;
     dr_scan(2, 32'd1, out);
     started = $realtime;
     ir_load(IR_STATUS);
