@@ -320,8 +320,15 @@ $(FLOW_CLUSTER)/5_fix.odb: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_fix.odb: $(FLOW_CLUSTER)/5_fix.key
 	$(call openroad_stage,flow/electrical.tcl,$(FLOW_CLUSTER)/5_fix.log)
 
+# TOP CLOSING ECO
+$(FLOW_CLUSTER)/5_close.key: flow/chdec_cluster/close.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl \
+  flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_fix.odb
+
+$(FLOW_CLUSTER)/5_close.odb: $(FLOW_CLUSTER)/5_close.key
+	$(call openroad_stage,flow/chdec_cluster/close.tcl,$(FLOW_CLUSTER)/5_close.log)
+
 $(FLOW_CLUSTER)/6_final.key: flow/chdec_cluster/final.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
-  $(FLOW_CLUSTER)/5_fix.odb
+  $(FLOW_CLUSTER)/5_close.odb
 
 $(FLOW_CLUSTER)/6_final.odb $(FLOW_CLUSTER)/6_final.def $(FLOW_CLUSTER)/6_final.v &: $(FLOW_CLUSTER)/6_final.key
 	$(call openroad_stage,flow/chdec_cluster/final.tcl,$(FLOW_CLUSTER)/6_final.log)

@@ -1,5 +1,5 @@
 set_thread_count 4
-read_db build/flow/chdec_cluster/5_fix.odb
+read_db build/flow/chdec_cluster/5_close.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_cluster.sdc

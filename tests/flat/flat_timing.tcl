@@ -23,7 +23,35 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
   set ::$name $::env($name)
 }
 set ::clock_tree_built 1
+# EXCEPTIONS AT PARTITION PINS
+# The top's SDC names the partitions' pins as endpoints, as their views make them. Flat, such a pin is
+# hierarchical and ends no path, so a false path to it matches nothing; it is applied through the pin.
+rename set_false_path sdc_set_false_path
+set ::through_partition_pins 0
+proc set_false_path {args} {
+  set index [lsearch -exact $args -to]
+  if {$index >= 0} {
+    set objects [lindex $args [expr {$index + 1}]]
+    set types [lsort -unique [lmap object $objects {
+      if {[catch {sta::object_type $object} type]} { set type name }
+      set type
+    }]]
+    if {$types eq "Pin"} {
+      set pins $objects
+      set hierarchical [llength [lsearch -all -exact [lmap pin $pins {get_property $pin is_hierarchical}] 1]]
+      if {$hierarchical == [llength $pins]} {
+        lset args $index -through
+        incr ::through_partition_pins $hierarchical
+      } elseif {$hierarchical} {
+        error "set_false_path -to mixes partition and leaf pins"
+      }
+    }
+  }
+  # OpenSTA reads the caller's command as a list to name the SDC line, which {*} would break.
+  eval [linsert $args 0 sdc_set_false_path]
+}
 source $::env(SDC)
+puts "FLAT EXCEPTION PINS $::through_partition_pins"
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
