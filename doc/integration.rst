@@ -76,6 +76,16 @@ Supply
   1.0%, so the block as a whole stays within 2% at 1.25 times that power. The chip's own drop to the taps
   comes on top.
 
+The tap currents below are sign-off's static solution at the workload's power (TAP_POWER_RUN), with every
+tap held at the supply, as ``make maps`` reads them (the ``tap current`` rows of ``worst.csv``). Each
+rail carries TAP_RAIL_CURRENT.
+
+TAP_TABLE
+
+The three inner taps of each rail carry about a quarter of its current each, the east VDD tap and the west
+VSS tap about a fifth, and the west VDD tap and the east VSS tap about a twentieth. We have not traced why
+the two end taps differ. The chip's trunks should be sized for the inner taps' share.
+
 Timing
 ======
 

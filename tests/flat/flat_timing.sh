@@ -79,9 +79,26 @@ for mode in "${modes[@]}"; do
       [ -s "$file" ] || fail "missing $file"
     done
 
+    # PORT REFERENCE
+    # Port budgets count from the top's own reference register, the one sign-off chose for this mode and
+    # corner among the top's registers; flat, the mean would take in every partition flop.
+    tsv=$top_dir/timing/$mode/$corner/sta.tsv
+    [ -s "$tsv" ] || fail "missing $tsv"
+    references=$(awk -F'\t' '$2 == "set_input_delay" || $2 == "set_output_delay" {
+        clock = ""; pin = ""
+        for (i = 3; i < NF; i++) {
+          if ($i == "-clock") clock = $(i + 1)
+          if ($i == "-reference_pin") pin = $(i + 1)
+        }
+        if (clock != "" && pin != "") print substr(clock, 8) "=" substr(pin, 6)
+      }' "$tsv" | sort -u | tr '\n' ' ')
+    [ -n "$references" ] || fail "$mode $corner: no reference pin in $tsv"
+    clocks_named=$(tr ' ' '\n' <<< "$references" | sed -n 's/=.*//p' | sort | uniq -d)
+    [ -z "$clocks_named" ] || fail "$mode $corner: more than one reference pin for $clocks_named in $tsv"
+
     log=$out/$mode.$corner.log
     status=0
-    LIBS="${libs[*]}" TOP=$top PART=$part TOP_NETLIST=$top_netlist PART_NETLIST=$part_netlist \
+    REFERENCES=$references LIBS="${libs[*]}" TOP=$top PART=$part TOP_NETLIST=$top_netlist PART_NETLIST=$part_netlist \
       TOP_SPEF=${spef[top.$corner]} PART_SPEF=${spef[part.$corner]} SDC=$sdc \
       SIGNOFF_MODE=$mode SIGNOFF_CORNER=$corner SIGNOFF_ROLE=$role REPORT=$out/$mode.$corner \
       timeout "$limit" sta -no_init -no_splash -exit tests/flat/flat_timing.tcl > "$log" 2>&1 || status=$?
@@ -94,6 +111,8 @@ for mode in "${modes[@]}"; do
     hold=$(sed -n 's/^FLAT HOLD \(-\?[0-9.]\+\)$/\1/p' "$log")
     unannotated=$(sed -n 's/^FLAT UNANNOTATED \([0-9]\+\)$/\1/p' "$log")
     [ -n "$setup" ] && [ -n "$hold" ] && [ -n "$unannotated" ] || fail "$mode $corner: unparsed report, see $log"
+    referenced=$(sed -n 's/^FLAT REFERENCED PORT DELAYS \([0-9]\+\)$/\1/p' "$log")
+    [ -n "$referenced" ] && [ "$referenced" -gt 0 ] || fail "$mode $corner: no port delay took the top's reference, see $log"
     dangling=$(sed -n 's/^FLAT DANGLING \([0-9]\+\)$/\1/p' "$log")
     [ -n "$dangling" ] || fail "$mode $corner: unparsed report, see $log"
     echo "$mode $corner: setup $setup ns, hold $hold ns, $unannotated drivers without parasitics ($dangling more drive no load)"

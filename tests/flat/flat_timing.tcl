@@ -50,8 +50,44 @@ proc set_false_path {args} {
   # OpenSTA reads the caller's command as a list to name the SDC line, which {*} would break.
   eval [linsert $args 0 sdc_set_false_path]
 }
+# PORT REFERENCE
+# The SDC counts port budgets from the register nearest the mean clock arrival. Flat, that mean would take in
+# every partition flop (run Z5: a register inside u_core0, 0.9 ns before the top's), so each port delay
+# counts from the reference register that the top's sign-off chose for this mode and corner.
+set ::references [dict create]
+foreach entry $::env(REFERENCES) {
+  lassign [split $entry =] clock pin
+  dict set ::references $clock $pin
+}
+set ::referenced 0
+foreach command {set_input_delay set_output_delay} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    set index [lsearch -exact $args -reference_pin]
+    if {$index >= 0} {
+      set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+      if {![catch {get_name $clock} name]} {
+        set clock $name
+      }
+      if {![dict exists $::references $clock]} {
+        error "no reference register of the top's sign-off for clock $clock"
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} [dict get $::references $clock]]]
+      if {[llength $pin] != 1} {
+        error "reference register [dict get $::references $clock] is not in the flat netlist"
+      }
+      lset args [expr {$index + 1}] $pin
+      incr ::referenced
+    }
+    eval [linsert $args 0 sdc_COMMAND]
+  }]
+}
 source $::env(SDC)
 puts "FLAT EXCEPTION PINS $::through_partition_pins"
+puts "FLAT REFERENCED PORT DELAYS $::referenced"
+dict for {clock pin} $::references {
+  puts "FLAT REFERENCE $clock $pin"
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }

@@ -300,6 +300,20 @@ def read_level(name, folder, layout, layers, limits, args):
         values = tile_map(frame, points, drop / top).astype(numpy.float32)
         pictures.append((net, "static drop", out / f"{net}.drop.png", values, sources, at, title, scale))
 
+        # TAP CURRENTS
+        # Each feed point's current leaves its box through the segments with one node inside it.
+        power = re.search(r"^Total power\s*:\s*([-+0-9.e]+) W$", need(folder / f"{net}.log").read_text(), re.M)
+        for layer, box in sources:
+            def inside(node_layer, x, y):
+                return node_layer == layer and box[0] - 1e-3 <= x <= box[2] + 1e-3 and box[1] - 1e-3 <= y <= box[3] + 1e-3
+            tap = sum(row[6] for row in currents if inside(row[0], row[1], row[2]) != inside(row[3], row[4], row[5]))
+            share = f"{100 * tap * volts / float(power.group(1)):.1f}" if power else ""
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            rows.append([name, net, layer, "tap current", f"{1e3 * tap:.2f}", "mA", share, "rail current",
+                         f"{centre[0]:.1f}", f"{centre[1]:.1f}"])
+            print(f"{name} {net}: tap at ({centre[0]:.1f}, {centre[1]:.1f}) carries {1e3 * tap:.2f} mA"
+                  + (f", {share}% of the rail's {1e3 * float(power.group(1)) / volts:.1f} mA" if power else ""))
+
         # CURRENT DENSITY
         worst_layers, drawn = density.judge_net(net, currents, shapes[net], layers, limits, args.share)
         order = [layer for layer, _ in layers]
