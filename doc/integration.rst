@@ -14,8 +14,8 @@ Placement and pins
 - Signals use Metal1 to Metal5. TopMetal2 is free for the chip's supply trunks, and the cluster puts nothing
   on it.
 
-The outline is 7,603.68 x 1,689.66 um. The pin positions below are those of top run Z4's database, as
-``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the full list, one row a pin, as
+The outline is 7,603.68 x 1,689.66 um. The pin positions below are those of the release's database (top
+run Z6), as ``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the full list, one row a pin, as
 ``chdec_cluster_pins.csv``). Positions are pin centres from the outline's lower left corner.
 
 .. list-table::
@@ -76,11 +76,32 @@ Supply
   1.0%, so the block as a whole stays within 2% at 1.25 times that power. The chip's own drop to the taps
   comes on top.
 
-The tap currents below are sign-off's static solution at the workload's power (TAP_POWER_RUN), with every
-tap held at the supply, as ``make maps`` reads them (the ``tap current`` rows of ``worst.csv``). Each
-rail carries TAP_RAIL_CURRENT.
+The tap currents below are sign-off's static solution at the workload's power (281.8 mW at the typical
+corner, release run), with every tap held at the supply, as ``make maps`` reads them (the ``tap current``
+rows of ``worst.csv``). Each rail carries 235.0 mA, and the VDD and VSS taps of a strap stand 14 um apart
+at y = 844.8 um.
 
-TAP_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - tap centre (um)
+     - VDD (mA)
+     - VSS (mA)
+   * - x 385 to 404 (west end)
+     - 9.99
+     - 48.81
+   * - x 2,086 to 2,108
+     - 58.18
+     - 57.52
+   * - x 3,791 to 3,813 (middle)
+     - 59.37
+     - 59.67
+   * - x 5,496 to 5,518
+     - 58.19
+     - 59.33
+   * - x 7,200 to 7,218 (east end)
+     - 49.10
+     - 9.52
 
 The three inner taps of each rail carry about a quarter of its current each, the east VDD tap and the west
 VSS tap about a fifth, and the west VDD tap and the east VSS tap about a twentieth. We have not traced why
@@ -155,6 +176,42 @@ Test
 - Memory BIST: through the TAP, instruction MBIST_CTRL, then poll MBIST_STATUS. A run takes about 20,500
   ``clk`` cycles, or 205 us at 100 MHz. It starts only when the decoder is idle.
 
+The TAP's instructions (4-bit register, IDCODE after Test-Logic-Reset; the interface note, TAP and memory
+BIST, gives the fields):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1D3C0001
+   * - MBIST_CTRL
+     - 1000
+     - 2 bits: bit 0 start, bit 1 clear
+   * - MBIST_STATUS
+     - 1001
+     - 25 bits: running, done, fail, aborted, busy, then one flag a memory
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+The MBIST procedure, as ``tests/mbist`` runs it on both final netlists (release run):
+
+1. Hold ``rst_n`` low for at least 10 ``clk`` cycles with ``clk`` running, release it, and hold ``trst_n``
+   low for at least 2 ``tck`` cycles (or reach Test-Logic-Reset by five TMS highs).
+2. Load MBIST_CTRL and shift 01 (start); Update-DR starts March C- on all 20 memories at once, port A of
+   every memory, then port B of the six two-port ones.
+3. Load MBIST_STATUS and read it until running is 0 and done is 1. On fault-free memories it reads
+   0x0000002 (done); the bench's two planted faults (core 1's AP_ODD port B, core 2's FM1 port A) read
+   0x0081006 (done, fail, and the flags of those two memories). Both runs read done 208.0 us after the start.
+4. Shift 10 (clear) into MBIST_CTRL before the next run.
+
+Reset minimum lengths: ``rst_n`` 10 ``clk`` cycles, ``trst_n`` 2 ``tck`` cycles (the interface note, Resets,
+gives the reasons and the rule for a slower ``tck``).
+
 Hand-off
 ========
 
@@ -193,3 +250,21 @@ The maps are drawn by ``make maps`` from sign-off's solver files at the workload
 worst drop, with the limit marked. The density scale runs to 70% of the technology LEF's DC limit, and a
 segment above it is white. Each map shows sign-off's feed points: the partition's TopMetal1 edge strap, and
 the cluster's five taps of each rail.
+
+What stays open
+===============
+
+Both levels are signed off at release 1.0 and nothing is pending. What the chip team should know:
+
+- Margins are thin in places: hold +0.029 ns at the fast corner inside the cluster's MBIST controller,
+  setup +0.017 ns inside the partition, and the partition's SRAM pins within 2% of their slew and load
+  limits.
+- The cluster's DRC leaves out the kit's extra rules, as a release run of a design this size does, and takes
+  the partition as a black box judged by its own run; the chip's full-deck DRC over the cluster has not been
+  run.
+- The end taps of each rail carry unequal currents (the table above); we have not traced why.
+- The SRAMs' fast timing view is characterised at -55 C, while the cells are at -40 C.
+- Scan does not cover the release path of ``rst_n`` between the synchronisers, and ``test_mode`` may change
+  only while ``rst_n`` is low.
+- An MBIST start waits for the sequencer's idle flag, which does not include the cores' functional memory
+  enables; after the reset in the procedure above every such enable is low (``doc/verification.rst``).

@@ -20,8 +20,8 @@ Causes read on run Z5
   alike.
 - Setup -0.290 ns at ``u_load_stage1/ld_wdata[63]``. The ECO's design repair had split the loader's
   ``ld_wdata[63]`` with ``fanout17140``, a sg13g2_dlygate4sd3_1 of 1.83 ns at 242 fF, and the far load
-  stage's long wire hung behind it with three loads that need the delay for hold (0.87 to 0.90 ns of hold
-  slack) and four diodes. The long wire's first buffer, ``place8532``, had 2.74 ns of hold slack.
+  stage's long wire hung behind it, beside three other loads with 0.87 to 0.90 ns of hold slack and four
+  diodes. The long wire's first buffer, ``place8532``, had 2.74 ns of hold slack.
 - Slew 3.063 ns against 2.507 at ``ANTENNA_22/A`` and ``ANTENNA_23/A``. Both diodes hang on the tie-low net
   that feeds the partitions' ``cfg_west_end`` and ``cfg_east_end`` pins and ``u_core0``'s west neighbour
   inputs, one tie cell for 29 loads from x = 405 um to x = 6,397 um. The net holds neighbour pins, so it is
@@ -85,12 +85,47 @@ outlines hidden) shows the partitions' own routing inside the top.
 Sign-off of run Z6
 ==================
 
-SIGNOFF_Z6
+We ran ``signoff run signoff/chdec_cluster.toml -j 10 --record`` on commit 7345aa3 (``build/signoff``), the
+first whole sign-off run of a top on the signed-off partition. Every check passed but three items that told
+us to remove the pending rows for slack, clocks and electrical, which no longer failed; we removed them in
+commit 983f3b8, and the release run (``release_1_0.rst``) then gave SIGNOFF PASS on the same databases with
+the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run Z5 (two partial runs)
+     - run Z6
+   * - slack
+     - setup -0.290 ns at ``u_load_stage1/ld_wdata[63]``; hold +0.060 ns
+     - setup +0.139 ns (``end_valid`` to ``u_seq/vit_start[1]``, slow); hold +0.029 ns
+       (``u_test/u_mbist/bist_fail_q[2]`` to ``memory_fail[2]``, fast)
+   * - clocks
+     - port skew 0.593 ns (``scan_end_q[1]`` at 4.602 ns, mean 5.196 ns, 19 of 163 over)
+     - port skew 0.329 ns (``u_loader/beat_user`` at 5.553 ns, mean 5.224 ns, 0 of 163 over); clock slew
+       49 ps
+   * - electrical
+     - slew 3.063 ns at two diodes; 306.3 fF at ``u_term/beta[31]``
+     - worst slew 1.957 ns of 2.507 (``u_xbar_odd/place15394/A``); worst load 297.5 fF of 300
+       (``u_term/beta[27]``)
+   * - IR drop
+     - 0.55% on each rail
+     - 0.546% on each rail
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean (DRC 2,024 s at ``-j 10`` beside the other checks)
+   * - gatesim, bench, coverage, mutants
+     - 22 of 22; the rest not run
+     - 22 of 22; 11 of 11; lines 99.1%, branches 96.8%; 29 of 30 and 17 of 20
 
 Own checks of run Z6
 ====================
 
-OWN_Z6
+On the sign-off output of commit 7345aa3 we ran ``make flat-timing`` (PASS: setup +0.017 ns, hold
++0.029 ns, tdo 1.45 ns) and ``make mbist-netlist`` on both final netlists (PASS: clean 0x0000002, faulty
+0x0081006, 208.0 us each, no SRAM pin check report). The release run ran every own check again on its own
+output (``release_1_0.rst``).
 
 Flat timing: the port reference
 ===============================

@@ -377,6 +377,25 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; antenna 0; LVS clean
      - 70% of the strips
      - 
+   * - top Z6
+     - run Z5 with the closing ECO (clock group repeaters, a load off a delay cell, tie split, one driver
+       sized); GDS; whole sign-off: every check passes
+     - +0.139 (sign-off)
+     - 0.00 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - router 0; DRC 0; LVS clean; antenna 0
+     - 70% of the strips
+     - 392,300
+   * - release 1.0
+     - ``make signoff`` from a clean checkout on partition run T10 and top run Z6
+     - +0.017 partition, +0.139 top (sign-off)
+     - 0.00 (sign-off)
+     - +0.075, +0.029 (sign-off)
+     - 0
+     - router 0; DRC 0; LVS clean; antenna 0 at both levels
+     - 
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -389,7 +408,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
