@@ -43,26 +43,31 @@ include tests/checks.mk
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the whole sign-off run of each and our own checks on what
-# they leave. Every step runs even when an earlier one fails, and the target fails at the end if any did.
-SIGNOFF_LEVEL_RUN = signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
-  echo $$? > build/signoff/$(1).rc; tail -3 build/signoff/$(1).log
+# they leave. The partition's sign-off runs beside the top's flow, which reads only the partition's views.
+# Every step after the partition's flow runs even when an earlier one fails, and the target fails at the
+# end if any did. build/signoff/steps.csv records each step's start, end and status.
+STEP := flow/step.sh
+SIGNOFF_LEVEL_RUN = if $(STEP) signoff-$(1) build/signoff/$(1).log \
+  signoff run signoff/$(1).toml -j $(THREADS) --record --out build/signoff/$(1); \
+  then echo 0 > build/signoff/$(1).rc; else echo 1 > build/signoff/$(1).rc; fi
 
 signoff:
-	$(MAKE) flow-core-gds $(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_typical.lib $(FLOW_CORE)/chdec_core_fast.lib
-	$(MAKE) flow-cluster-gds
-	mkdir -p build/signoff
-	$(call SIGNOFF_LEVEL_RUN,chdec_core)
-	$(call SIGNOFF_LEVEL_RUN,chdec_cluster)
+	rm -f build/signoff/steps.csv
+	$(STEP) flow-core build/signoff/flow-core.log \
+	  $(MAKE) flow-core-gds $(FLOW_CORE)/chdec_core.lef $(FLOW_CORE)/chdec_core_typical.lib $(FLOW_CORE)/chdec_core_fast.lib
 	status=0; \
+	{ $(call SIGNOFF_LEVEL_RUN,chdec_core); } & core=$$!; \
+	$(STEP) flow-cluster build/signoff/flow-cluster.log $(MAKE) flow-cluster-gds || status=1; \
+	wait $$core; \
+	$(call SIGNOFF_LEVEL_RUN,chdec_cluster); \
 	for check in flat-timing scan-shift density maps; do \
-	  $(MAKE) $$check > build/signoff/$$check.log 2>&1 || status=1; tail -2 build/signoff/$$check.log; \
+	  $(STEP) $$check build/signoff/$$check.log $(MAKE) $$check || status=1; \
 	done; \
-	$(MAKE) test-scan-in SCAN_IN_DB=$(FLOW_CORE)/6_final.odb > build/signoff/scan-in.log 2>&1 || status=1; \
-	tail -2 build/signoff/scan-in.log; \
-	$(MAKE) mbist-netlist MBIST_NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \
-	  > build/signoff/mbist-netlist.log 2>&1 || status=1; tail -2 build/signoff/mbist-netlist.log; \
-	$(MAKE) reset4 NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" \
-	  > build/signoff/reset4.log 2>&1 || status=1; tail -2 build/signoff/reset4.log; \
+	$(STEP) scan-in build/signoff/scan-in.log $(MAKE) test-scan-in SCAN_IN_DB=$(FLOW_CORE)/6_final.odb || status=1; \
+	$(STEP) mbist-netlist build/signoff/mbist-netlist.log $(MAKE) mbist-netlist \
+	  MBIST_NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" || status=1; \
+	$(STEP) reset4 build/signoff/reset4.log $(MAKE) reset4 \
+	  NETLIST="build/signoff/chdec_cluster/layout/final.v build/signoff/chdec_core/layout/final.v" || status=1; \
 	for level in $(LEVELS); do [ "$$(cat build/signoff/$$level.rc)" = 0 ] || status=1; done; \
 	exit $$status
 

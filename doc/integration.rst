@@ -67,6 +67,15 @@ run Z6), as ``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the fu
      - TopMetal1
      - x 399.52, 2,104.24, 3,808.96, 5,513.68, 7,218.40 at y 844.83
 
+Release 1.1 moves the taps
+--------------------------
+
+The release 1.1 outline (7,280.64 x 1,617.84 um, in the plan's Floorplan section) is not yet built, and
+the positions above are release 1.0's. In release 1.0 the VDD and VSS taps of each strap stand at one
+height, where a VDD trunk and a VSS trunk on TopMetal2 cannot both cross them. Release 1.1 puts the VDD
+taps 20 um above mid height (y = 828.92 um) and the VSS taps 20 um below it (y = 788.92 um), for trunks of
+20 um with 20 um between them, at the x positions of the plan's tap table.
+
 Supply
 ======
 

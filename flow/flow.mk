@@ -1,6 +1,6 @@
 FLOW_CORE := build/flow/chdec_core
 FLOW_CLUSTER := build/flow/chdec_cluster
-OPENROAD_RUN := openroad -no_init -threads 4 -exit
+OPENROAD_RUN := openroad -no_init -threads 8 -exit
 ORFS_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) NUM_CORES=4
 
 # Runs one openroad stage into its log, and shows the log's end when the stage fails.
@@ -151,7 +151,7 @@ test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
 	  > $(FLOW_CORE)/floorplan_bad_check.log 2>&1; then echo "FAIL: the floorplan check passed a faulty floorplan"; exit 1; fi
 	@grep -q '^FAIL orientation' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL pin_sides' $(FLOW_CORE)/floorplan_bad_check.log
-	@grep -q '^FAIL fm_back_to_back' $(FLOW_CORE)/floorplan_bad_check.log
+	@grep -q '^FAIL fm_stacked' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q 'VSS lacks its two TopMetal1 edge pins' $(FLOW_CORE)/floorplan_bad_check.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 

@@ -396,6 +396,44 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - router 0; DRC 0; LVS clean; antenna 0 at both levels
      - 
      - 
+   * - core 1.1 base
+     - release 1.1's outline (1,775.04 x 1,198.26 um), equal bands; tree; global route stopped after 50
+       iterations and 40 minutes
+     - -0.63 (tree)
+     - -0.71 (tree)
+     - +0.05 (tree)
+     - 3,272 at placement (3 iterations)
+     - not run
+     - 52.4%
+     - 
+   * - core 1.1 C
+     - forward metric memories five rows lower, SRAM pin limits at 90% in the flow; tree
+     - +0.20 (tree)
+     - 0.00
+     - -0.02 (tree)
+     - 2,052 at placement, 3,227 at the tree (3 iterations); 50 iterations did not converge
+     - not run
+     - 52.5%
+     - 
+   * - core 1.1 E
+     - C with corridors beside the forward metric memories' ends; tree; global route stopped after 50
+       iterations and a restart
+     - +0.13 (tree)
+     - 0.00
+     - 
+     - 2,319 at the tree (3 iterations)
+     - not run
+     - 52.5%
+     - 
+   * - top 1.1
+     - release 1.1's outline (7,280.64 x 1,617.84 um) on C's placed views; placement
+     - +1.55 (placement)
+     - 0.00
+     - +0.10 (placement)
+     - 14,111 at placement (3 iterations; release 1.0's top 17,952)
+     - not run
+     - 
+     - 
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -408,7 +446,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.

@@ -1,9 +1,23 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_core/4_cts.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_core.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CLOCK WIDE RULES
+# The tree builder gives about 250 trunk nets wide rules. Where overflow is left after the congestion iterations,
+# the router takes those rules off one net at a time and starts its iterations again (GRT-0273), which on
+# release 1.1's first floorplans ran for over an hour. Without them the 50 iterations end at about 120
+# overflows, which the incremental routes and the detailed router take up.
+set wide_rules 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr wide_rules
+  }
+}
+puts "clock nets without their wide rule: $wide_rules"
 
 # GLOBAL ROUTE
 # Metal2 is kept lighter than the rest, since the detailed router slows most where it is crowded.

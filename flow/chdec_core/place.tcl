@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_core/2_pdn.odb
 source flow/libraries.tcl
 read_sdc constraints/chdec_core.sdc
@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] $band_bottom
   }
 }
+
 global_placement -timing_driven -routability_driven -density 0.60
 write_db build/flow/chdec_core/3_1_global_place.odb
 

@@ -1,0 +1,56 @@
+=========================
+Release 1.0 against 1.1
+=========================
+
+Release 1.0 is commit 983f3b8 (``runs/release_1_0.rst``); ``git checkout 983f3b8`` and ``make signoff``
+rebuild it. Release 1.1 is the same RTL, bench, modes, constraints and limits on new partition and cluster
+outlines (the plan's Floorplan section). Release 1.1's partition has not yet passed its global-route stage
+(``core_outline_probes.rst``), so its column holds only what the floorplan and placement give; a figure
+that needs a routed database is marked "not yet".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - figure
+     - release 1.0 (release run)
+     - release 1.1
+   * - cluster die
+     - 7,603.68 x 1,689.66 um, 12.848 mm2
+     - 7,280.64 x 1,617.84 um, 11.779 mm2 (-8.3%)
+   * - partition outline
+     - 1,674.72 x 1,270.08 um
+     - 1,775.04 x 1,198.26 um
+   * - channels, ends
+     - 30.0 um, 407.4 um
+     - 29.76 um, 45.6 um
+   * - partition utilization outside the SRAMs, at placement
+     - 52.3%
+     - 52.5% (run E)
+   * - wirelength, partition and top
+     - 3.52 m, 3.93 m
+     - not yet
+   * - power at the workload, partition and top
+     - 61.7 mW, 281.8 mW
+     - not yet
+   * - static drop, partition VDD and VSS
+     - 0.313%, 0.338% (limit 1.0%)
+     - not yet
+   * - static drop, top VDD and VSS
+     - 0.546%, 0.546% (limit 0.6%)
+     - not yet
+   * - worst current density, partition and top
+     - 52% (VSS Metal5), 69% (VDD Metal5) of 0.7 times the LEF limit
+     - not yet
+   * - setup and hold, partition
+     - +0.017 ns, +0.075 ns
+     - not yet; +0.13 ns setup at the tree stage (estimate)
+   * - setup and hold, top
+     - +0.139 ns, +0.029 ns
+     - not yet
+   * - cells, buffers and ties aside, partition and top
+     - 37,312, 15,101
+     - the same synthesis
+   * - placed cells, partition and top
+     - 47,782, 21,682
+     - not yet
