@@ -346,5 +346,7 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
        FM1, 98 um narrower than release 1.0's opening, and about 51 of its 110 pins stand under a memory's
        overhang.
      - minor
-     - The plan gives 205.3 um as the window's narrowest width and its track count.
-     - the partition's global route and detailed route (overflow and violations in the window)
+     - The plan gives 205.3 um as the window's narrowest width and its track count. The first detailed
+       route then ended at 46 shorts from nine nets whose buffers stand under the overhangs; emptying those
+       pockets made the global route worse, and the fault is open.
+     - the partition's detailed route (``runs/core_outline_probes.rst``)

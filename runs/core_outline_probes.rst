@@ -1,6 +1,6 @@
-=====================================================
-Partition outline of release 1.1: placement probes
-=====================================================
+=====================================================================
+Release 1.1 outlines: floorplan probes and the first detailed route
+=====================================================================
 
 Release 1.1 keeps the partition's area and makes it 1,775.04 x 1,198.26 um, so that four partitions with
 29.76 um channels and 45.6 um ends fill the 4.5:1 cluster. The bands between the SRAMs lose 72 um of height
@@ -280,7 +280,31 @@ the routing grid::
     [WARNING DRT-0418] Term u_fm0_ram/u_ram/A_BIST_DIN[32] has no pins on routing grid
 
 The floorplan now puts them on the next row, 3.97 um above the a priori memories, as every other SRAM
-stands on the row grid.
+stands on the row grid. FM1's outline also starts 0.42 um east of its origin, so placed flush by its origin
+it stood 0.10 um outside the die; it now moves west by a site, and the floorplan check holds both memories
+inside the die.
+
+The flow on this floorplan
+==========================
+
+The tree stage read +0.07 ns of setup and +0.07 ns of hold on placement parasitics, with 1,553 hold buffers
+legalised within 276 um (release 1.0: +0.19 and +0.02 ns, 1,645 buffers within 258 um). The floorplan
+check passes at 52.7% utilization.
+
+Its global-route stage again ran its 50 iterations and began to strip the clock trunks' wide rules one net
+at a time. A probe route of the same database with those rules taken off first ended its 50 iterations at
+120 overflows (Metal4 90), most of them single wires over the SRAM stacks. The stage now takes the wide
+rules off the trees' 253 trunk nets before it routes (``flow/chdec_core/global_route.tcl``), and then ran
+through::
+
+    Total          1048141        460918           43.97%             3 /  2 / 101
+    worst slack max 0.07
+    worst slack min -0.36
+
+101 overflows after the first route, which the incremental routes and the detailed router take up, and
++0.07 ns of setup and -0.36 ns of hold after the stage's repair, on global-route parasitics (release 1.0:
+0 overflows, +0.00 and -0.28 ns). Hold is repaired on the routed database by the ECO stage. The antenna
+repair left 13 nets for the detailed router and the ECO.
 
 Pictures
 ========
@@ -329,3 +353,50 @@ clocks are propagated. The tree stage read -3.42 ns at ``u_seq/hi_count[4]`` bef
 repair, and the global-route stage left no overflow and read +0.20 ns of setup and -0.13 ns of hold, which
 the ECO on the routed top repairs (release 1.0's top read +0.70 and -0.24 ns there). The top's floorplan is
 judged at global route; its figures rest on the partition's tree-stage views and are estimates.
+
+Detailed route
+==============
+
+The detailed route (``flow/chdec_core/route.tcl``, 40 iterations, eight threads) took 30 minutes and ended
+with 46 violations, all shorts to VDD or VSS on Metal4 (22) and Metal5 (24), every one over the forward
+metric memories between y = 468 and 533 um. Release 1.0's route began at 9,435 violations and ended at 0;
+this one began at 22,675 and went::
+
+    22675 7841 7459 329 113 105 96 94 ... 92 150 134 ... 109 101 99 95 84 84 51 50 48 48 46
+
+The twelve shorted nets show the cause. Nine of them run from a cell in the pin window below the overhang
+of FM0 or FM1 (FM0 reaches 99 um past the even a priori memory into the window, and FM1 as far from the
+east) to loads in the band above the forward metric memories, for example::
+
+    u_fm0_collar/net13512   wire13515 (sg13g2_buf_8) at 713, 414  ->  ram_a_addr[3] at 495, 546
+    u_fm0_ram/net13570      wire13573 (sg13g2_buf_8) at 695, 376  ->  dout_q[4] at 55, 547
+
+The cells under the overhangs stand in a pocket that is open only to the east (or west), while their loads
+lie straight north across the memory, where only Metal5 runs and the grid's straps lie across it. The
+global route left these nets' overflow over the memories (the single yellow lines of
+``core_congestion_1_1.png``), and the detailed router could not take them round. The other three are tie
+nets and a BIST mask net with pins on both the a priori and the forward metric memories.
+
+Probe G kept cells out of the two pockets under the overhangs by hard blockages from the a priori
+memories' inner edges to the forward metric memories' ends, below them, and put the window's pins below
+the column between FM0 and FM1. It made things worse: the tree stage read -0.54 ns with hold buffers
+legalised up to 881 um away, and the global route's 50 iterations ended at 854 overflows (Metal5 467,
+Metal4 271) and -2.56 ns before repair, against 101 and +0.07 ns without the blockages. We stopped it at
+the global-route stage and kept F's scripts, so the flow as committed is F, whose detailed route ends at 46
+shorts.
+
+We also stopped F's ECO stage, which had started on the routed database with the shorts in it, to run G.
+
+What stays open
+===============
+
+Release 1.1's partition does not yet route clean. For the next attempt:
+
+- Take the pocket cells' wires round by routing guidance rather than by emptying the pockets: the nine nets
+  are each a long-wire buffer of the global-route stage's repair (``wire*``, ``sg13g2_buf_8``) placed in a
+  pocket, so keeping the repair's buffers out of the pockets, or legalising them into the column, attacks
+  the cause without moving the rest of the placement.
+- A tie cell for the pins of each memory side, so that no tie net spans a memory stack.
+- Judge each change by the detailed route's first iterations as well as by global route, since the global
+  route's overflow on single nets over the memories did not show how badly the detailed router would
+  take them.

@@ -4,9 +4,9 @@ Release 1.0 against 1.1
 
 Release 1.0 is commit 983f3b8 (``runs/release_1_0.rst``); ``git checkout 983f3b8`` and ``make signoff``
 rebuild it. Release 1.1 is the same RTL, bench, modes, constraints and limits on new partition and cluster
-outlines (the plan's Floorplan section). Release 1.1's partition has not yet passed its global-route stage
-(``core_outline_probes.rst``), so its column holds only what the floorplan and placement give; a figure
-that needs a routed database is marked "not yet".
+outlines (the plan's Floorplan section). When these figures were taken, release 1.1's partition had been
+routed once, with 46 shorts left (``core_outline_probes.rst``), so its column holds what the floorplan,
+placement and global route give; a figure that needs a clean routed database is marked "not yet".
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ that needs a routed database is marked "not yet".
      - 29.76 um, 45.6 um
    * - partition utilization outside the SRAMs, at placement
      - 52.3%
-     - 52.5% (run E)
+     - 52.7% (run F)
    * - wirelength, partition and top
      - 3.52 m, 3.93 m
      - not yet
@@ -44,10 +44,10 @@ that needs a routed database is marked "not yet".
      - not yet
    * - setup and hold, partition
      - +0.017 ns, +0.075 ns
-     - not yet; +0.13 ns setup at the tree stage (estimate)
+     - not yet; +0.07 ns setup and -0.36 ns hold at global route, before the ECO's hold repair (estimate)
    * - setup and hold, top
      - +0.139 ns, +0.029 ns
-     - not yet
+     - not yet; +0.20 ns and -0.13 ns at global route on the partition's tree-stage views (estimate)
    * - cells, buffers and ties aside, partition and top
      - 37,312, 15,101
      - the same synthesis

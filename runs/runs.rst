@@ -425,12 +425,40 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not run
      - 52.5%
      - 
+   * - core 1.1 F
+     - forward metric memories on the a priori memories; tree; global route with the trunks' wide rules
+       taken off; detailed route
+     - +0.07 (global route)
+     - 0.00
+     - -0.36 (global route)
+     - 101 after the first route
+     - router 46 (shorts to the grid over the forward metric memories)
+     - 52.7%
+     - 
+   * - core 1.1 G
+     - F with the pockets under the forward metric memories' overhangs blocked; global route
+     - -2.56 (global route, before repair)
+     - 
+     - -0.67
+     - 854 after 50 iterations
+     - not run
+     - 52.7%
+     - 
    * - top 1.1
      - release 1.1's outline (7,280.64 x 1,617.84 um) on C's placed views; placement
      - +1.55 (placement)
      - 0.00
      - +0.10 (placement)
      - 14,111 at placement (3 iterations; release 1.0's top 17,952)
+     - not run
+     - 
+     - 
+   * - top 1.1 F
+     - the same top on the views of core 1.1 F's tree database; global route
+     - +0.20 (global route)
+     - 0.00
+     - -0.13 (global route)
+     - 0
      - not run
      - 
      - 
