@@ -51,20 +51,21 @@ $(FLOW_CORE)/2_pdn.odb: $(FLOW_CORE)/2_pdn.key
 	$(call openroad_stage,flow/chdec_core/pdn.tcl,$(FLOW_CORE)/2_pdn.log)
 
 # PARTITION PLACEMENT
-$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/libraries.tcl \
+$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/ties.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc $(FLOW_CORE)/2_pdn.odb
 
 $(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
 	$(call openroad_stage,flow/chdec_core/place.tcl,$(FLOW_CORE)/3_place.log)
 
 # PARTITION CLOCK TREE
-$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/chdec_core/clock_detours.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
+$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/chdec_core/sram_detours.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
 
 $(FLOW_CORE)/4_cts.odb: $(FLOW_CORE)/4_cts.key
 	$(call openroad_stage,flow/chdec_core/cts.tcl,$(FLOW_CORE)/4_cts.log)
 
 # PARTITION ROUTING
-$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/chdec_core/sram_detours.tcl flow/libraries.tcl \
+  constraints/chdec_core.sdc \
   $(FLOW_CORE)/4_cts.odb
 
 $(FLOW_CORE)/5_global_route.odb: $(FLOW_CORE)/5_global_route.key
@@ -84,7 +85,8 @@ $(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
 $(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
 
-$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/chdec_core/sram_detours.tcl \
+  flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc   $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core

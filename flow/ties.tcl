@@ -13,9 +13,13 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]] > 0} continue
     set loads {}
+    # Loads by their pins: an SRAM's pins lie along one edge, far from its origin.
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
-      lassign [[$load getInst] getLocation] x y
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
       lappend loads [list $load $x $y]
     }
     if {[llength $loads] <= $tie_loads} continue
@@ -28,7 +32,7 @@ foreach inst [$block getInsts] {
       lappend keyed [list $pin [expr {$row % 2 ? -$x : $x}] $row $x $y]
     }
     set keyed [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]
-    # A group never spans two bands, so that no tie net reaches across a partition.
+    # A group never spans two bands, so that no tie net reaches across a partition or an SRAM stack.
     set groups {}
     set group {}
     foreach entry $keyed {

@@ -18,7 +18,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-source flow/chdec_core/clock_detours.tcl
+source flow/chdec_core/sram_detours.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   if {[split_sram_detours sg13g2_buf_16 50] == 0} break
 }
