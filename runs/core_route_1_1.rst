@@ -122,8 +122,8 @@ Flow changes
 - The ECO stage reads the detailed route's report, and each net shorted to a supply gets the same
   detour buffers and its wires drawn afresh.
 
-Run H
-=====
+Run 1.1 H
+==========
 
 Run H is the flow with T's tie split and the global-route stage's detour passes, on F's floorplan. Its
 first global route left 42 overflows and four nets across an SRAM; the three passes added 3, 2 and 2
@@ -136,3 +136,59 @@ Its detailed route (40 passes) went from 21,732 violations to 372 after the thir
 between 75 and 123 from the 8th pass to the 28th, which alone took ten minutes in one worker. We stopped
 it there, and took X's column blockage into the flow as run I. The route now stops after 15 passes and
 leaves what remains to the ECO.
+
+Run 1.1 I
+==========
+
+Run I is run H with X's column blockage. Placement read +0.54 ns and the tree +0.14 ns of setup and
++0.09 ns of hold. The first global route left 34 overflows (Metal4 3) and no wire across a forward metric
+memory; the passes added 3 and 3 detour buffers for nets at the pin window's south mouths and ended at 19
+overflows, with one net across an SRAM. The repairs then added 166 buffers, and their incremental routes
+left new wires across the memories (they write the last report file again, with 107 overflowed edges) (net ``net10517`` and ``net10769`` over the whole height of a forward
+metric memory). The stage ended at -0.14 ns of setup (``u_window_ctrl/back_read_index[2]`` to
+``u_bwd/gamma[39]``, tns -0.17 ns) and -0.27 ns of hold, before the ECO's repairs, with no antenna
+violation.
+
+Probe Y moved the detour passes after the repairs, each pass a whole route, so that the database handed
+to the detailed router would be the one that the last report describes. On run 1.1 I's tree database its
+first such route left 95 overflows, and each of three passes found 12 to 14 nets across an SRAM but only
+one with a straight line across one: the rest clip an a priori memory's inner corner at the pin window's
+south mouths (x 655 to 676 um and 1,087 to 1,108 um, y 79 to 108 um) or the column's corners. Not kept;
+the stage stays as run 1.1 I ran it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - what it shows
+   * - ``core_congestion_1_1_h.png``
+     - run H's overflow at the end of its global-route stage (the last pass's report, which the repairs'
+       incremental routes write again), over its global-route database: the column between the forward
+       metric memories full, and single wires across them
+   * - ``core_place_1_1_i.png``
+     - run I's global-route database, with the column between the forward metric memories kept free of
+       logic (a few repair and detour buffers stand in it)
+   * - ``core_congestion_1_1_i.png``
+     - run I's overflow after its first route, over its global-route database: only at the pin window's
+       south mouths
+
+Run 1.1 I's detailed route (15 passes, eight threads, 44 minutes) went::
+
+    22300 7239 6851 504 382 185 172 172 157 157 133 129 129 118 118 117
+
+and ended at 117 violations: shorts on Metal2 to Metal5 (93) and spacing on Metal2, Metal4 and Metal5 (24).
+Every one stands in one place, where the south channel under the odd a priori memory meets the pin window
+(x 1,000 to 1,200 um, y under 100 um), on the odd memory's pins, its wrapper's and collar's nets and the
+``apm_odd_`` ports. None stands over a forward metric memory: the cause of run F's 46 shorts is gone. The
+global route's overflow stood at the same mouth (``core_congestion_1_1_i.png``).
+
+What stays open
+===============
+
+- The pin window's south-east mouth. The odd a priori memory's pin row, the ``apm_odd_`` pins from 20 um
+  in from its west end, its wrapper's and collar's registers in the 19 um band and the window's port logic
+  meet there. The next run should relieve that mouth as the column was relieved (a soft blockage at the
+  mouth, or the ``apm_odd_`` pins further from the window), judged by the global route's overflow there
+  and by the detailed route.
+- The ECO stage, with its pass over nets shorted to a supply, has not run on a release 1.1 route; nor has
+  anything after it.

@@ -4,9 +4,10 @@ Release 1.0 against 1.1
 
 Release 1.0 is commit 983f3b8 (``runs/release_1_0.rst``); ``git checkout 983f3b8`` and ``make signoff``
 rebuild it. Release 1.1 is the same RTL, bench, modes, constraints and limits on new partition and cluster
-outlines (the plan's Floorplan section). When these figures were taken, release 1.1's partition had been
-routed once, with 46 shorts left (``core_outline_probes.rst``), so its column holds what the floorplan,
-placement and global route give; a figure that needs a clean routed database is marked "not yet".
+outlines (the plan's Floorplan section). When these figures were taken, release 1.1's partition had not
+yet routed clean (``core_outline_probes.rst``, ``core_route_1_1.rst``), so its column holds what the
+floorplan, placement and global route give; a figure that needs a clean routed database is marked "not
+yet".
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,8 @@ placement and global route give; a figure that needs a clean routed database is 
      - not yet
    * - setup and hold, partition
      - +0.017 ns, +0.075 ns
-     - not yet; +0.07 ns setup and -0.36 ns hold at global route, before the ECO's hold repair (estimate)
+     - not yet; -0.14 ns setup and -0.27 ns hold at global route on run 1.1 I, before the ECO's repairs
+       (estimate)
    * - setup and hold, top
      - +0.139 ns, +0.029 ns
      - not yet; +0.20 ns and -0.13 ns at global route on the partition's tree-stage views (estimate)

@@ -444,6 +444,62 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not run
      - 52.7%
      - 
+   * - core 1.1 T
+     - F with tie nets split by their pins' places; tree; probe route (50 iterations, four threads)
+     - +0.06 (tree)
+     - 
+     - +0.07 (tree)
+     - 40 (F: 120)
+     - not run
+     - 52.7%
+     - 
+   * - core 1.1 L, U, V
+     - T with the LLR memory flush west and FM1 at the north edge (L), FM1 raised to y = 601 um (U), FM0
+       raised (V); tree; probe route
+     - -0.11, -0.09, -0.05 (tree)
+     - 
+     - 
+     - 1,321, 3,688, 2,160
+     - not run
+     - 
+     - 
+   * - core 1.1 S
+     - T with detour buffers at placement on every wire whose straight line crosses an SRAM; probe route
+     - -0.19 (tree)
+     - 
+     - 
+     - 163
+     - not run
+     - 
+     - 
+   * - core 1.1 X
+     - T with a soft blockage over the column between the forward metric memories; probe route
+     - +0.14 (tree)
+     - 
+     - +0.09 (tree)
+     - 42, none across a forward metric memory
+     - not run
+     - 
+     - 
+   * - core 1.1 H
+     - T in the flow, with detour passes at global route; detailed route stopped after 28 of 40 passes
+     - +0.07 (global route)
+     - 
+     - -0.15 (global route)
+     - 42 after the first route, 33 after three passes
+     - router 75 to 123 from the 8th pass on
+     - 52.7%
+     - 
+   * - core 1.1 I
+     - H with X's column blockage; detailed route of 15 passes
+     - -0.14 (global route, tns -0.17)
+     - 
+     - -0.27 (global route)
+     - 34 after the first route, 19 after two passes
+     - router 117, all at the pin window's south-east mouth (x 1,000 to 1,200 um, y under 100 um); none
+       over a forward metric memory
+     - 52.7%
+     - 
    * - top 1.1
      - release 1.1's outline (7,280.64 x 1,617.84 um) on C's placed views; placement
      - +1.55 (placement)
@@ -474,7 +530,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree), ``core_route_1_1.rst`` (release 1.1's partition runs H and I and probes T, L, S, U, V and X). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
