@@ -2,8 +2,8 @@ Release 1.1: the partition's route over the forward metric memories
 =====================================================================
 
 Release 1.1's first detailed route of the partition (run F, ``core_outline_probes.rst``) ended with 46
-shorts to VDD and VSS over the forward metric memories. This record follows the cause through three
-probes to two flow changes, and then the route.
+shorts to VDD and VSS over the forward metric memories. This record follows the cause through seven
+probes to three flow changes, and then two routes.
 
 The cause, read from the route
 ==============================
@@ -22,15 +22,17 @@ Those wires were of three kinds:
 - Tie nets. The partition split its tie nets by the loads' cell origins, and an SRAM's origin is its
   south-west corner, so the forward metric memories' BM pins (on their north edge) were tied from a cell
   below the memory. A group could also span two 40 um bands.
-- Nets with pins on both sides of a memory whose way round lies outside the net's own box, such as the
-  BIST address of an a priori collar and the forward metric collar above it, and the reset fan-out.
+- Nets with pins on both sides of a memory whose way round lies far outside the net's own box, such as
+  the BIST address of an a priori collar and the forward metric collar above it, and the reset fan-out. The
+  router seems not to search outside the net's box for a way round.
 - Wires out of the pockets under the forward metric memories' overhangs (x 685 to 785 um and 990 to
   1,089 um below them), which are open only towards the window.
 
 Probes
 ======
 
-Each probe ran the flow's scripts at four threads from the floorplan to the tree, then a global route of
+Each probe ran the flow's scripts at four threads (U, V and X at three) from the floorplan to the tree,
+then a global route of
 the tree's database with the clock trunks' wide rules off, the flow's layer adjustments and 50 congestion
 iterations.
 
@@ -144,8 +146,8 @@ Run I is run H with X's column blockage. Placement read +0.54 ns and the tree +0
 +0.09 ns of hold. The first global route left 34 overflows (Metal4 3) and no wire across a forward metric
 memory; the passes added 3 and 3 detour buffers for nets at the pin window's south mouths and ended at 19
 overflows, with one net across an SRAM. The repairs then added 166 buffers, and their incremental routes
-left new wires across the memories (they write the last report file again, with 107 overflowed edges) (net ``net10517`` and ``net10769`` over the whole height of a forward
-metric memory). The stage ended at -0.14 ns of setup (``u_window_ctrl/back_read_index[2]`` to
+left new wires across the memories: ``net10517`` and ``net10769`` over the whole height of a forward
+metric memory, in the last report file, which those routes write again (107 overflowed edges). The stage ended at -0.14 ns of setup (``u_window_ctrl/back_read_index[2]`` to
 ``u_bwd/gamma[39]``, tns -0.17 ns) and -0.27 ns of hold, before the ECO's repairs, with no antenna
 violation.
 
