@@ -147,9 +147,9 @@ Run I is run H with X's column blockage. Placement read +0.54 ns and the tree +0
 memory; the passes added 3 and 3 detour buffers for nets at the pin window's south mouths and ended at 19
 overflows, with one net across an SRAM. The repairs then added 166 buffers, and their incremental routes
 left new wires across the memories: ``net10517`` and ``net10769`` over the whole height of a forward
-metric memory, in the last report file, which those routes write again (107 overflowed edges). The stage ended at -0.14 ns of setup (``u_window_ctrl/back_read_index[2]`` to
-``u_bwd/gamma[39]``, tns -0.17 ns) and -0.27 ns of hold, before the ECO's repairs, with no antenna
-violation.
+metric memory, in the last report file, which those routes write again (107 overflowed edges). The stage
+ended at -0.14 ns of setup (``u_window_ctrl/back_read_index[2]`` to ``u_bwd/gamma[39]``, tns -0.17 ns) and
+-0.27 ns of hold, before the ECO's repairs, with no antenna violation.
 
 Probe Y moved the detour passes after the repairs, each pass a whole route, so that the database handed
 to the detailed router would be the one that the last report describes. On run 1.1 I's tree database its
