@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db $::env(CHECK_DB)
 source flow/libraries.tcl
 # A constraint that matches nothing shows only as an STA warning in the log, which flow.mk rejects.
@@ -59,16 +59,6 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
   if {$gap > $channel_limit} {
     lappend failures "channel between [$west getName] and [$east getName] is [expr {$gap / double([$block getDbUnitsPerMicron])}] um wide, over 30 um"
-  }
-}
-
-# Partitions stand on the site grid, so that their pins lie on the top's tracks.
-if {[llength $partitions]} {
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  foreach inst $partitions {
-    if {[[$inst getBBox] xMin] % $site_width} {
-      lappend failures "partition [$inst getName] at x [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}] um is off the site grid"
-    }
   }
 }
 

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 set level $::env(LEVEL)
 read_db build/flow/$level/5_route.odb
 source flow/libraries.tcl
@@ -105,42 +105,6 @@ if {[info exists bypass_removal_margin] && [llength $bypass_pins]} {
   }
 }
 puts "bypass delay cells: $bypass_cells"
-
-# SHORTS OVER SRAMS
-# Where the level's settings name the detailed route's report, each net shorted to a supply there is drawn
-# afresh, with the global-route stage's detour buffers where its straight line crosses an SRAM.
-if {[info exists sram_short_report]} {
-  source flow/chdec_core/sram_detours.tcl
-  set shorted {}
-  set file [open $sram_short_report]
-  set short 0
-  while {[gets $file line] >= 0} {
-    if {[regexp {violation type: (\S+)} $line -> type]} {
-      set short [expr {$type eq "Short"}]
-    } elseif {$short && [regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      set names [lmap source [regexp -all -inline {\S+} $sources] {string range $source 4 end}]
-      if {[lsearch -exact $names VDD] >= 0 || [lsearch -exact $names VSS] >= 0} {
-        foreach name $names {
-          if {$name ni {VDD VSS}} {
-            lappend shorted $name
-          }
-        }
-      }
-    }
-  }
-  close $file
-  set shorted [lsort -unique $shorted]
-  puts "nets shorted to a supply: [llength $shorted]"
-  if {[llength $shorted]} {
-    split_sram_detours sg13g2_buf_8 20 $shorted sg13g2_buf_16
-    foreach name $shorted {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
 
 # LEGALISATION
 # Only new and resized cells move: on partition run J, a free legalisation moved 48,707 cells by up to

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 set level $::env(LEVEL)
 read_db build/flow/$level/5_eco.odb
 source flow/libraries.tcl

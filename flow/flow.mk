@@ -1,6 +1,6 @@
 FLOW_CORE := build/flow/chdec_core
 FLOW_CLUSTER := build/flow/chdec_cluster
-OPENROAD_RUN := openroad -no_init -threads 8 -exit
+OPENROAD_RUN := openroad -no_init -threads 4 -exit
 ORFS_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) NUM_CORES=4
 
 # Runs one openroad stage into its log, and shows the log's end when the stage fails.
@@ -51,21 +51,20 @@ $(FLOW_CORE)/2_pdn.odb: $(FLOW_CORE)/2_pdn.key
 	$(call openroad_stage,flow/chdec_core/pdn.tcl,$(FLOW_CORE)/2_pdn.log)
 
 # PARTITION PLACEMENT
-$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/ties.tcl flow/libraries.tcl \
+$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc $(FLOW_CORE)/2_pdn.odb
 
 $(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
 	$(call openroad_stage,flow/chdec_core/place.tcl,$(FLOW_CORE)/3_place.log)
 
 # PARTITION CLOCK TREE
-$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/chdec_core/sram_detours.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
+$(FLOW_CORE)/4_cts.key: flow/chdec_core/cts.tcl flow/chdec_core/clock_detours.tcl flow/libraries.tcl constraints/chdec_core.sdc $(FLOW_CORE)/3_place.odb
 
 $(FLOW_CORE)/4_cts.odb: $(FLOW_CORE)/4_cts.key
 	$(call openroad_stage,flow/chdec_core/cts.tcl,$(FLOW_CORE)/4_cts.log)
 
 # PARTITION ROUTING
-$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/chdec_core/sram_detours.tcl flow/libraries.tcl \
-  constraints/chdec_core.sdc \
+$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
   $(FLOW_CORE)/4_cts.odb
 
 $(FLOW_CORE)/5_global_route.odb: $(FLOW_CORE)/5_global_route.key
@@ -85,8 +84,7 @@ $(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
 $(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
 
-$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/chdec_core/sram_detours.tcl \
-  flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc   $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
@@ -153,7 +151,7 @@ test-floorplan: $(FLOW_CORE)/3_place.odb $(FLOW_CORE)/bad_floorplan.odb
 	  > $(FLOW_CORE)/floorplan_bad_check.log 2>&1; then echo "FAIL: the floorplan check passed a faulty floorplan"; exit 1; fi
 	@grep -q '^FAIL orientation' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q '^FAIL pin_sides' $(FLOW_CORE)/floorplan_bad_check.log
-	@grep -q '^FAIL fm_stacked' $(FLOW_CORE)/floorplan_bad_check.log
+	@grep -q '^FAIL fm_back_to_back' $(FLOW_CORE)/floorplan_bad_check.log
 	@grep -q 'VSS lacks its two TopMetal1 edge pins' $(FLOW_CORE)/floorplan_bad_check.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.tcl as it should"
 

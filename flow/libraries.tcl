@@ -4,41 +4,10 @@ set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib
-
-# SRAM PIN MARGINS
-# The flow reads copies of the SRAM views whose pin limits for slew and load stand at 90%, so that its
-# repairs leave room for the difference between its extraction and sign-off's: release 1.0 passed at
-# 0.584 ns of 0.595 and 63.95 fF of 64. Sign-off reads the kit's views.
-proc sram_view {path} {
-  set folder build/flow/sram_views
-  file mkdir $folder
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-  set out {}
-  set tightened 0
-  foreach line $lines {
-    if {[regexp {^(\s*max_(?:transition|capacitance)\s*:\s*"?)([0-9.]+)("?\s*;.*)$} $line -> head value tail]} {
-      set line "$head[format %.4f [expr {0.9 * $value}]]$tail"
-      incr tightened
-    }
-    lappend out $line
-  }
-  if {$tightened == 0} {
-    error "$path has no pin limit to tighten"
-  }
-  set copy $folder/[file tail $path]
-  set file [open $copy.[pid] w]
-  puts -nonewline $file [join $out "\n"]
-  close $file
-  file rename -force $copy.[pid] $copy
-  return $copy
-}
-
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_liberty -corner slow [sram_view $sram_libs/${sram}_slow_1p08V_125C.lib]
+  read_liberty -corner slow $sram_libs/${sram}_slow_1p08V_125C.lib
   # The kit has no fast view of the SRAMs at -40 C; the one at -55 C is the nearest.
-  read_liberty -corner fast [sram_view $sram_libs/${sram}_fast_1p32V_m55C.lib]
+  read_liberty -corner fast $sram_libs/${sram}_fast_1p32V_m55C.lib
 }
 
 # PARTITION VIEWS

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 set level $::env(LEVEL)
 set stage 5_route
 if {[info exists ::env(SPEF_STAGE)]} {

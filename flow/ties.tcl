@@ -13,13 +13,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]] > 0} continue
     set loads {}
-    # Loads by their pins: an SRAM's pins lie along one edge, far from its origin.
     foreach load [$net getITerms] {
       if {$load eq $iterm} continue
-      lassign [$load getAvgXY] found x y
-      if {!$found} {
-        lassign [[$load getInst] getLocation] x y
-      }
+      lassign [[$load getInst] getLocation] x y
       lappend loads [list $load $x $y]
     }
     if {[llength $loads] <= $tie_loads} continue
@@ -32,7 +28,7 @@ foreach inst [$block getInsts] {
       lappend keyed [list $pin [expr {$row % 2 ? -$x : $x}] $row $x $y]
     }
     set keyed [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]
-    # A group never spans two bands, so that no tie net reaches across a partition or an SRAM stack.
+    # A group never spans two bands, so that no tie net reaches across a partition.
     set groups {}
     set group {}
     foreach entry $keyed {

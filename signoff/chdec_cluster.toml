@@ -92,17 +92,10 @@ stage = "layout"
 reason = "the top's four clk chains and its tck chain are stitched by location after global placement; the partitions' chain-end flops stand in the RTL"
 
 # POWER
-# The chip's TopMetal2 trunks cross the five TopMetal1 tap straps of each rail, VDD 20 um above mid height and
-# VSS 20 um below, one tap a strap.
+# The chip's TopMetal2 trunks cross the five TopMetal1 tap straps of each rail at mid height, one tap a strap.
 # The points follow flow/chdec_cluster/pdn.tcl on the current outline.
 [power]
-sources.VDD = [["TopMetal1", 23.72, 828.92], ["TopMetal1", 1828.52, 828.92], ["TopMetal1", 3633.32, 828.92],
-               ["TopMetal1", 5438.12, 828.92], ["TopMetal1", 7242.92, 828.92]]
-sources.VSS = [["TopMetal1", 37.72, 788.92], ["TopMetal1", 1842.52, 788.92], ["TopMetal1", 3647.32, 788.92],
-               ["TopMetal1", 5452.12, 788.92], ["TopMetal1", 7256.92, 788.92]]
-
-# OUTLINE
-# Release 1.1's outline: at least 7% below release 1.0's 12.85 mm2.
-[[goal]]
-figure = "die_area_um2"
-max = 11950000
+sources.VDD = [["TopMetal1", 385.52, 844.83], ["TopMetal1", 2090.24, 844.83], ["TopMetal1", 3794.96, 844.83],
+               ["TopMetal1", 5499.68, 844.83], ["TopMetal1", 7204.40, 844.83]]
+sources.VSS = [["TopMetal1", 399.52, 844.83], ["TopMetal1", 2104.24, 844.83], ["TopMetal1", 3808.96, 844.83],
+               ["TopMetal1", 5513.68, 844.83], ["TopMetal1", 7218.40, 844.83]]

@@ -21,14 +21,14 @@ set cores [lmap entry [lsort -integer -index 0 $cores] {lindex $entry 1}]
 set core_bottom [[lindex $cores 0] yMin]
 set core_top [[lindex $cores 0] yMax]
 
-# Channels between the partitions take 60 wires each and the ends 90, about half the router's count of
-# their vertical tracks on Metal2 and Metal4 (124 in a channel, 190 in an end).
+# Channels between the partitions take 60 wires each and the ends 400, less than the router's count of
+# their vertical tracks.
 set passages {}
 foreach west [lrange $cores 0 2] east [lrange $cores 1 3] {
   lappend passages [list [expr {([$west xMax] + [$east xMin]) / 2}] 60 0]
 }
-lappend passages [list [expr {([$die xMin] + [[lindex $cores 0] xMin]) / 2}] 90 0]
-lappend passages [list [expr {([[lindex $cores 3] xMax] + [$die xMax]) / 2}] 90 0]
+lappend passages [list [expr {([$die xMin] + [[lindex $cores 0] xMin]) / 2}] 400 0]
+lappend passages [list [expr {([[lindex $cores 3] xMax] + [$die xMax]) / 2}] 400 0]
 
 # Wires cut by an earlier pass keep their channel.
 set count 0

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_cluster/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,20 +17,18 @@ set core_width [expr {[$master getWidth] / double($dbu)}]
 set core_height [expr {[$master getHeight] / double($dbu)}]
 
 # OUTLINE
-# Four partitions in a row with 29.76 um channels, a 120 um loader strip to the north and a 300 um strip to
-# the south for the sequencer, crossbars, output and test logic. The south strip is sized by the measured cut
-# at the middle channel, about 850 wires, against about 1,100 free Metal3 and Metal5 tracks, and the north
-# strip by the wires that gather at the channels' north mouths. The ends take up what the 4.5 to 1 outline
-# leaves, 45.6 um beside partitions of 1,775.04 x 1,198.26 um: a tap strap pair and the wires between the
-# strips. Channels and ends are whole sites, so that every partition's pins lie on the top's tracks.
-set channel 29.76
+# Four partitions in a row with 30 um channels, a 120 um loader strip to the north and a 300 um strip to the
+# south for the sequencer, crossbars, output and test logic. The south strip is sized by the measured cut at
+# the middle channel, about 850 wires, against about 1,100 free Metal3 and Metal5 tracks, and the north strip
+# by the wires that gather at the channels' north mouths. The ends take up what the 4.5 to 1 outline leaves.
+set channel 30.0
 set north_strip 120.0
 set south_strip 300.0
 set site 0.48
 set row 3.78
 set die_height [expr {$row * round(($core_height + $north_strip + $south_strip) / $row)}]
-set end [expr {$site * round((4.5 * $die_height - 4 * $core_width - 3 * $channel) / 2 / $site)}]
-set die_width [expr {4 * $core_width + 3 * $channel + 2 * $end}]
+set die_width [expr {$site * round(4.5 * $die_height / $site)}]
+set end [expr {$site * round(($die_width - 4 * $core_width - 3 * $channel) / 2 / $site)}]
 puts [format "outline %.2f x %.2f um, ends %.2f um" $die_width $die_height $end]
 # Rows stop one row short of the north and south edges, so that no rail or strap reaches past the die.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_cluster/2_scan.odb
 source flow/libraries.tcl
 source flow/grid.tcl
@@ -34,11 +34,11 @@ pdngen -dont_add_pins
 
 # TAP STRAPS
 # A 12 um TopMetal1 strap a rail in each channel and at each end, the full height of the cluster. The chip's
-# TopMetal2 trunks cross them near mid height, where the five taps a rail stand. The end straps stand half a
-# channel outside the end partitions, as in a channel, so that they join those partitions' edge straps too.
+# TopMetal2 trunks cross them at mid height, where the five taps a rail stand. The end straps stand 15 um
+# outside the end partitions, as in a channel, so that they join those partitions' edge straps too.
 set strap [expr {12 * $dbu}]
 set gap [expr {2 * $dbu}]
-set half_channel [expr {([[[lindex $cores 1] getBBox] xMin] - [[[lindex $cores 0] getBBox] xMax]) / 2}]
+set half_channel [expr {15 * $dbu}]
 set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 set die_top [[$block getDieArea] yMax]
@@ -166,17 +166,12 @@ foreach net {VDD VSS} other {VSS VDD} {
 # NORTH STRIP METAL5 STRAPS
 draw_metal5_straps 4.0 10 0.0 $die_width [expr {$core_top / double($dbu)}] $die_height
 
-# TAP HEIGHTS
-# The chip's VDD and VSS trunks on TopMetal2 both run east to west, so each rail has a height of its own:
-# 20 um trunks with 20 um between them, VDD above VSS, about mid height.
-set middle [expr {$die_top / 2}]
-set tap_y [dict create VDD [expr {$middle + 20 * $dbu}] VSS [expr {$middle - 20 * $dbu}]]
-
 # JOINS TO THE PARTITIONS' EDGE STRAPS
 # Each tap strap joins the outermost TopMetal1 edge strap of the partition beside it (VDD to the west, VSS
-# to the east), which is a pin of the partition. Bridges of 20 um every 40 um, centred on the rail's tap
-# height, run from the edge strap's inner side over the tap strap; a join along the full height would be
-# 44 um wide, over TopMetal1's 30 um without slits.
+# to the east), which is a pin of the partition. Bridges of 20 um every 40 um, centred on the tap height,
+# run from the edge strap's inner side over the tap strap; a join along the full height would be 44 um
+# wide, over TopMetal1's 30 um without slits.
+set middle [expr {$die_top / 2}]
 set bridge [expr {20 * $dbu}]
 set bridge_pitch [expr {40 * $dbu}]
 set edge_strap [expr {30 * $dbu}]
@@ -192,8 +187,7 @@ foreach net {VDD VSS} {
       set x0 [expr {[$box xMin] - $half_channel + $gap / 2}]
       set x1 [expr {[$box xMin] + $edge_strap}]
     }
-    set centre_y [dict get $tap_y $net]
-    set y [expr {$centre_y - $bridge / 2 - (($centre_y - $bridge / 2 - [$box yMin]) / $bridge_pitch) * $bridge_pitch}]
+    set y [expr {$middle - $bridge / 2 - (($middle - $bridge / 2 - [$box yMin]) / $bridge_pitch) * $bridge_pitch}]
     for {} {$y + $bridge <= [$box yMax]} {incr y $bridge_pitch} {
       odb::dbSBox_create $swire $topmetal1 $x0 $y $x1 [expr {$y + $bridge}] STRIPE
       incr bridges
@@ -204,9 +198,8 @@ puts "bridges $bridges"
 
 # STUBS TO THE PARTITIONS
 # A Metal5 stub runs from the tap strap of its net to each partition supply pin on the other edge strap (VDD
-# on west edges, VSS on east edges), 1 um into the pin. No stub lies within 25 um of its rail's tap height:
-# a source there fed the stub under it through its via and overran the 4 um pin (454% of the density limit,
-# run L).
+# on west edges, VSS on east edges), 1 um into the pin. No stub lies within 25 um of the tap height: a source
+# there fed the stub under it through its via and overran the 4 um pin (454% of the density limit, run L).
 set overlap [expr {1 * $dbu}]
 set keep_out [expr {25 * $dbu}]
 set stubs 0
@@ -222,7 +215,7 @@ foreach inst $cores {
         if {[[$shape getTechLayer] getName] ne "Metal5"} continue
         set y0 [expr {$origin_y + [$shape yMin]}]
         set y1 [expr {$origin_y + [$shape yMax]}]
-        if {abs(($y0 + $y1) / 2 - [dict get $tap_y [$net getName]]) < $keep_out} continue
+        if {abs(($y0 + $y1) / 2 - $middle) < $keep_out} continue
         set west_edge [expr {[$shape xMin] == 0}]
         if {[$net getName] eq "VDD" && $west_edge} {
           set x0 [expr {[$box xMin] - $half_channel - $gap / 2 - $strap}]
@@ -247,7 +240,7 @@ add_pdn_connect -grid joins -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # SUPPLY TAPS
-# Five TopMetal1 pins a rail, 20 um high, at the rail's tap height on the tap straps.
+# Five TopMetal1 pins a rail, 20 um high, at mid height on the tap straps.
 set tap_half [expr {10 * $dbu}]
 foreach net {VDD VSS} side {-1 1} kind {POWER GROUND} {
   set port [$block findBTerm $net]
@@ -260,9 +253,8 @@ foreach net {VDD VSS} side {-1 1} kind {POWER GROUND} {
     set near [expr {$centre + $side * $gap / 2}]
     set far [expr {$centre + $side * ($gap / 2 + $strap)}]
     set pin [odb::dbBPin_create $port]
-    set centre_y [dict get $tap_y $net]
-    odb::dbBox_create $pin $topmetal1 [expr {min($near, $far)}] [expr {$centre_y - $tap_half}] [expr {max($near, $far)}] \
-      [expr {$centre_y + $tap_half}]
+    odb::dbBox_create $pin $topmetal1 [expr {min($near, $far)}] [expr {$middle - $tap_half}] [expr {max($near, $far)}] \
+      [expr {$middle + $tap_half}]
     $pin setPlacementStatus FIRM
   }
   puts "$net taps [llength [$port getBPins]]"

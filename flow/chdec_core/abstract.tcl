@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 set level $::env(LEVEL)
 set folder $::env(VIEW_DIR)
 read_db $::env(VIEW_DB)

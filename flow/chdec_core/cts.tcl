@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_core/3_place.odb
 source flow/libraries.tcl
 read_sdc constraints/chdec_core.sdc
@@ -18,7 +18,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-source flow/chdec_core/sram_detours.tcl
+source flow/chdec_core/clock_detours.tcl
 for {set pass 0} {$pass < 3} {incr pass} {
   if {[split_sram_detours sg13g2_buf_16 50] == 0} break
 }

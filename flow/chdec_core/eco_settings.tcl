@@ -14,6 +14,3 @@ set setup_margin 0.3
 # On run T3's final database the flow read +0.11 ns at u_vit/u_select_step/step[1] and sign-off's shift mode
 # -0.045 ns. Shift has 15.8 ns of recovery to spare.
 set bypass_removal_margin 0.3
-
-# SHORTS OVER SRAMS
-set sram_short_report build/flow/chdec_core/5_route_drc.rpt

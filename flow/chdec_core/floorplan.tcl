@@ -1,14 +1,13 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_core/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# 3,698 sites by 317 rows: placed and repaired standard cells fill 52% of the area outside the SRAMs, and
-# four partitions with the top's strips, channels and 45 um ends make the 4.5:1 cluster. The area stays
-# within release 1.0's.
-set die_width 1775.04
-set die_height 1198.26
+# 3,489 sites by 336 rows: placed and repaired standard cells fill 52% of the area outside the SRAMs, and
+# four partitions with the top's strips and channels make the 4.5:1 cluster.
+set die_width 1674.72
+set die_height 1270.08
 # The rows stop one row short of the north and south edges, so that the rails there and their via stacks to
 # TopMetal1 stay inside the die, and with them the partition's obstruction.
 set row 3.78
@@ -56,29 +55,16 @@ set centre_x [expr {$site * round(($die_width - $width(u_llr_ram)) / 2 / $site)}
 set llr_y [expr {$row * floor(($die_height - $row - $height(u_llr_ram)) / $row)}]
 place_macro -macro_name [$memory(u_llr_ram) getName] -location [list $centre_x $llr_y] -orientation R0
 
-# FM0 and FM1 stand on the a priori memories, one row above them, mirrored so that their pins face north
-# into the one band between them and the LLR memory, FM0 flush with the west edge and FM1 with the east edge.
-# Back to back in the middle of the lower outline, they split that band in two and blocked Metal2 and Metal4
-# over 784 um across the core, and the partition's global route did not converge (3,227 overflows on the
-# tree's database against release 1.0's 1,205; stacked, 840). The row between each pair keeps the SRAMs'
-# own Metal2 apart, as between FM0 and FM1 before (M2.b, run I), and FM0 and FM1 stand on the row grid, so
-# that their pins lie on the routing grid: a row above the a priori memories' own top edge, which is not on
-# it, left 310 of their pins off the grid (DRT-0418).
-set fm_y [expr {$row * ceil(($ap_y + $height(u_ap_even_ram) + $row) / $row)}]
-set fm1_x [expr {$site * floor(($die_width - $width(u_fm1_ram)) / $site)}]
-place_macro -macro_name [$memory(u_fm0_ram) getName] -location [list 0.0 $fm_y] -orientation MX
-place_macro -macro_name [$memory(u_fm1_ram) getName] -location [list $fm1_x $fm_y] -orientation MX
-# The 64x64 memory's outline starts 0.42 um east of its origin, so FM1 moves west by whole sites until it
-# ends inside the die, keeping its pins' phase to the tracks. setLocation sets the outline's corner.
-set outline_offset [expr {[[$memory(u_fm1_ram) getBBox] xMin] - round($fm1_x * $dbu)}]
-set overhang [expr {[[$memory(u_fm1_ram) getBBox] xMax] / double($dbu) - $die_width}]
-if {$overhang > 0} {
-  set fm1_x [expr {$fm1_x - $site * ceil($overhang / $site)}]
-  $memory(u_fm1_ram) setPlacementStatus PLACED
-  $memory(u_fm1_ram) setLocation [expr {round($fm1_x * $dbu) + $outline_offset}] \
-    [lindex [$memory(u_fm1_ram) getLocation] 1]
-}
-set band_centre [expr {$row * round(($fm_y + $height(u_fm0_ram) + $llr_y) / 2 / $row)}]
+# FM0 (pins down) and FM1 (mirrored, pins up) stand back to back in the middle, with equal logic bands above
+# and below the pair. A row between them keeps their Metal2 apart: abutted, the SRAMs' own Metal2 shapes 25 nm
+# inside each outline stood 0.05 um apart (M2.b, 1,288 markers a partition in the top's DRC of run I).
+set band_bottom [expr {$ap_y + $height(u_ap_even_ram)}]
+set band_top $llr_y
+set pair_height [expr {$height(u_fm0_ram) + $row + $height(u_fm1_ram)}]
+set fm0_y [expr {$row * round(($band_bottom + ($band_top - $band_bottom - $pair_height) / 2) / $row)}]
+set fm1_y [expr {$fm0_y + $height(u_fm0_ram) + $row}]
+place_macro -macro_name [$memory(u_fm0_ram) getName] -location [list $centre_x $fm0_y] -orientation R0
+place_macro -macro_name [$memory(u_fm1_ram) getName] -location [list $centre_x $fm1_y] -orientation MX
 foreach name [array names memory] {
   $memory($name) setPlacementStatus FIRM
 }
@@ -99,10 +85,10 @@ proc port_names {pattern} {
 }
 
 # Neighbour metrics face each other across the channels: bit i of nbe_ on the east edge sits at the height of
-# bit i of nbw_ on the west edge, centred on the band between the memories. Each pin is 0.8 um deep, so that its
+# bit i of nbw_ on the west edge, centred on the forward metric memories. Each pin is 0.8 um deep, so that its
 # Metal3 shape alone meets the layer's minimum area.
 set neighbour_pitch [expr {3 * 0.42}]
-set neighbour_y [expr {$band_centre - [llength [port_names nbw_*]] / 2 * $neighbour_pitch}]
+set neighbour_y [expr {$fm1_y - [llength [port_names nbw_*]] / 2 * $neighbour_pitch}]
 foreach west [concat nbw_alpha_valid [port_names {nbw_alpha\[*}] nbw_beta_valid [port_names {nbw_beta\[*}]] {
   set east [string map {nbw_ nbe_} $west]
   place_pin -pin_name $west -layer Metal3 -location [list 0 $neighbour_y] -pin_size {0.8 0.2} -force_to_die_boundary

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_core/2_scan.odb
 source flow/libraries.tcl
 set block [ord::get_db_block]

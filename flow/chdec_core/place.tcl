@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_core/2_pdn.odb
 source flow/libraries.tcl
 read_sdc constraints/chdec_core.sdc
@@ -19,24 +19,6 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] $band_bottom
   }
 }
-
-# COLUMN BLOCKAGE
-# Every wire between the pin window and the band passes the 205 um column between the forward metric
-# memories. Filled with cells, it was full in the global route, and wires were left across the memories. A
-# soft blockage keeps the placer out of it, so that its Metal2 carries wires rather than pin access.
-set halo [expr {5 * $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_fm*_ram/* [$inst getName]]} {
-    set fm([lindex [split [$inst getName] /] 0]) [$inst getBBox]
-  }
-}
-set column [odb::dbBlockage_create $block [$fm(u_fm0_ram) xMax] [expr {[$fm(u_fm0_ram) yMin] - $halo}] \
-  [$fm(u_fm1_ram) xMin] [expr {[$fm(u_fm0_ram) yMax] + $halo}]]
-$column setSoft
-set box [$column getBBox]
-puts [format "column blockage %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu)}] \
-  [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-
 global_placement -timing_driven -routability_driven -density 0.60
 write_db build/flow/chdec_core/3_1_global_place.odb
 
@@ -47,7 +29,61 @@ source flow/scan_chains.tcl
 buffer_ports
 
 # TIE CELLS
-source flow/ties.tcl
+# Synthesis shares one tie cell among every flop without a reset, over 1,600 RESET_B pins. Each tie net is
+# split by place into nets of at most eight loads, each with a tie cell of its own at its loads' centre.
+set tie_loads 8
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [[$load getInst] getLocation] x y
+      lappend loads [list $load $x $y]
+    }
+    if {[llength $loads] <= $tie_loads} continue
+    # Bands 40 um high, walked east and west in turn.
+    set band [expr {round(40 * $dbu)}]
+    set keyed {}
+    foreach load $loads {
+      lassign $load pin x y
+      set row [expr {$y / $band}]
+      lappend keyed [list $pin [expr {$row % 2 ? -$x : $x}] $row $x $y]
+    }
+    set keyed [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]
+    for {set first 0} {$first < [llength $keyed]} {incr first $tie_loads} {
+      set group [lrange $keyed $first [expr {$first + $tie_loads - 1}]]
+      if {$first == 0} {
+        set tie $inst
+        set tie_net $net
+      } else {
+        set name "tie_split_$tie_count"
+        set tie [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block $name]
+        [$tie findITerm [[$iterm getMTerm] getName]] connect $tie_net
+        incr tie_count
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry pin key row x y
+        if {$tie_net ne $net} {
+          $pin disconnect
+          $pin connect $tie_net
+        }
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+    }
+  }
+}
+puts "tie cells added: $tie_count"
 
 # REPAIR
 # Slew and capacitance keep a margin for the routed wires, which on run R came out long enough round the

@@ -1,4 +1,4 @@
-set_thread_count 8
+set_thread_count 4
 read_db build/flow/chdec_core/5_global_route.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1
@@ -10,9 +10,7 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # DETAILED ROUTE
-# Fifteen passes: on release 1.1's second route the violations stood between 75 and 123 from the 8th pass
-# to the 28th, which alone took ten minutes in one worker. The ECO draws the nets left shorted afresh.
-detailed_route -droute_end_iter 15 \
+detailed_route -droute_end_iter 40 \
   -output_drc build/flow/chdec_core/5_route_drc.rpt -verbose 1
 check_antennas
 

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FAULT
-# The east partition moves 10 um further east, so that its channel is 40 um wide and it leaves the site grid.
+# The east partition moves 10 um further east, so that its channel is 40 um wide.
 set core [$block findInst u_core3]
 lassign [$core getOrigin] x y
 $core setPlacementStatus PLACED

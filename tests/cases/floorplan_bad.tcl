@@ -1,8 +1,8 @@
 read_db build/flow/chdec_core/3_place.odb
 
 # FAULTS
-# FM1 turned to R0 and raised to FM0's top edge, one neighbour pin moved to the north edge and VSS's
-# TopMetal1 edge pins taken away; the floorplan check must fail on this copy.
+# FM1 turned to R0 and abutted on FM0, one neighbour pin moved to the north edge and VSS's TopMetal1 edge pins
+# taken away; the floorplan check must fail on this copy.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match u_fm0_ram/* [$inst getName]]} {

@@ -65,7 +65,7 @@ foreach name $expected {
   set orient($name) [$sram($name) getOrient]
 }
 judge orientation [expr {$orient(u_ap_even_ram) eq "R0" && $orient(u_ap_odd_ram) eq "R0" && $orient(u_llr_ram) eq "R0" \
-  && $orient(u_fm0_ram) eq "MX" && $orient(u_fm1_ram) eq "MX"}] \
+  && $orient(u_fm0_ram) eq "R0" && $orient(u_fm1_ram) eq "MX"}] \
   "AP_EVEN $orient(u_ap_even_ram), AP_ODD $orient(u_ap_odd_ram), LLR $orient(u_llr_ram), FM0 $orient(u_fm0_ram), FM1 $orient(u_fm1_ram)"
 set south_channel [microns [$box(u_ap_even_ram) yMin]]
 judge a_priori_south [expr {[$box(u_ap_even_ram) yMin] == [$box(u_ap_odd_ram) yMin] && $south_channel >= 30.0 \
@@ -76,26 +76,21 @@ judge pin_window [expr {$window >= 60.0}] [format "%.1f um between the a priori 
 set north_gap [expr {$die_height - [microns [$box(u_llr_ram) yMax]]}]
 # The rows stop one row short of the edge, so the memory stands within two rows of it.
 judge llr_north [expr {$north_gap < 2 * 3.78}] [format "%.2f um below the north edge, under 7.56" $north_gap]
-# FM0 and FM1 stand about a row above the a priori memories (abutted, the SRAMs' own Metal2 breaks M2.b),
-# within 1 um of the west and east edges and inside the die.
-set fm0_gap [microns [expr {[$box(u_fm0_ram) yMin] - [$box(u_ap_even_ram) yMax]}]]
-set fm1_gap [microns [expr {[$box(u_fm1_ram) yMin] - [$box(u_ap_odd_ram) yMax]}]]
-judge fm_stacked [expr {$fm0_gap >= 1.0 && $fm0_gap <= 2 * 3.78 && $fm1_gap >= 1.0 && $fm1_gap <= 2 * 3.78 \
-  && [microns [$box(u_fm0_ram) xMin]] >= 0 && [microns [$box(u_fm0_ram) xMin]] < 1.0 \
-  && [microns [$box(u_fm1_ram) xMax]] <= $die_width && [microns [$box(u_fm1_ram) xMax]] > $die_width - 1.0}] \
-  [format "FM0 %.2f um above AP_EVEN from x %.2f, FM1 %.2f um above AP_ODD to x %.2f of %.2f, 1 to 7.56" \
-  $fm0_gap [microns [$box(u_fm0_ram) xMin]] $fm1_gap [microns [$box(u_fm1_ram) xMax]] $die_width]
+# FM1 stands one row above FM0: abutted, their own Metal2 breaks M2.b.
+set fm_gap [microns [expr {[$box(u_fm1_ram) yMin] - [$box(u_fm0_ram) yMax]}]]
+judge fm_back_to_back [expr {$fm_gap >= 1.0 && $fm_gap <= 2 * 3.78 && [$box(u_fm0_ram) xMin] == [$box(u_fm1_ram) xMin]}] \
+  [format "FM0 top %.2f, FM1 bottom %.2f, %.2f um apart, 1 to 7.56" [microns [$box(u_fm0_ram) yMax]] \
+  [microns [$box(u_fm1_ram) yMin]] $fm_gap]
 
 # CHANNELS
-# The forward metric and LLR memories' pin rows face one band of at least 30 um, the pin window goes on
-# between the forward metric memories at 60 um at least, and the side edges keep 30 um clear beside the LLR
-# memory for the rows of neighbour pins.
-set band [microns [expr {[$box(u_llr_ram) yMin] - max([$box(u_fm0_ram) yMax], [$box(u_fm1_ram) yMax])}]]
-set fm_window [microns [expr {[$box(u_fm1_ram) xMin] - [$box(u_fm0_ram) xMax]}]]
-set west [microns [$box(u_llr_ram) xMin]]
-set east [expr {$die_width - [microns [$box(u_llr_ram) xMax]]}]
-judge channels [expr {$band >= 30.0 && $fm_window >= 60.0 && $west >= 30.0 && $east >= 30.0}] \
-  [format "band %.1f, window between FM0 and FM1 %.1f, west %.1f, east %.1f um" $band $fm_window $west $east]
+# Each SRAM pin row faces a channel of at least 30 um, and the side edges keep 30 um clear beside the
+# forward metric and LLR memories for the rows of neighbour pins.
+set below_fm [microns [expr {[$box(u_fm0_ram) yMin] - [$box(u_ap_even_ram) yMax]}]]
+set above_fm [microns [expr {[$box(u_llr_ram) yMin] - [$box(u_fm1_ram) yMax]}]]
+set west [microns [tcl::mathfunc::min [$box(u_fm0_ram) xMin] [$box(u_llr_ram) xMin]]]
+set east [expr {$die_width - [microns [tcl::mathfunc::max [$box(u_fm0_ram) xMax] [$box(u_llr_ram) xMax]]]}]
+judge channels [expr {$below_fm >= 30.0 && $above_fm >= 30.0 && $west >= 30.0 && $east >= 30.0}] \
+  [format "FM0 to AP %.1f, LLR to FM1 %.1f, west %.1f, east %.1f um" $below_fm $above_fm $west $east]
 
 # KEEP-OUTS
 set halo [expr {5 * $dbu}]

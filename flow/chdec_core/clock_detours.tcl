@@ -6,10 +6,8 @@
 # buffer at the SRAM's nearer end instead, so that the estimate follows the route, and the tree is then
 # balanced on that estimate.
 
-# SRAM outlines with their 5 um keep-out, merged where they touch (a forward metric memory on its a priori
-# memory). Unmerged, the pocket under the forward metric memory's overhang, which is open to the pin window,
-# lies outside both.
-proc sram_obstacles {merge} {
+# SRAM outlines with their 5 um keep-out, merged where they touch (the forward metric pair).
+proc sram_obstacles {} {
   set block [ord::get_db_block]
   set halo [expr {5 * [$block getDbUnitsPerMicron]}]
   set boxes {}
@@ -19,7 +17,7 @@ proc sram_obstacles {merge} {
     lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  set merged $merge
+  set merged 1
   while {$merged} {
     set merged 0
     set result {}
@@ -89,59 +87,32 @@ proc clock_tree_output {inst} {
 
 # One buffer a driver and SRAM end: it stands beside the end, on the driver's side, and takes every load of
 # that driver whose wire would go round that end. A wire from the buffer may cross a further SRAM, so the
-# pass repeats. Without a list of names, every clock net is taken and an SRAM stack is one obstacle; with
-# one, only the named nets (clock nets only with a clock buffer given), and each SRAM is an obstacle of its
-# own, so that a wire out of a pocket gets its buffer at the forward metric memory's end. The tree
-# builder's nets keep release 1.0's obstacles:
-# with each SRAM alone, 51 tree wires got detour buffers in place of 6, and the first global route left
-# 281 overflows.
-proc split_sram_detours {buffer_master min_detour {names {}} {clock_master ""}} {
+# pass repeats.
+proc split_sram_detours {buffer_master min_detour} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
   set gap [expr {round(8 * $dbu)}]
-  set ::sram_boxes [sram_obstacles [expr {![llength $names]}]]
+  set ::sram_boxes [sram_obstacles]
   if {![info exists ::sram_detour_count]} {
     set ::sram_detour_count 0
   }
   set added 0
   set nets {}
-  if {![llength $names]} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] eq "CLOCK"} {
-        lappend nets $net
-      }
-    }
-  } else {
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} continue
-      if {[$net getSigType] eq "SIGNAL" || ([$net getSigType] eq "CLOCK" && $clock_master ne "")} {
-        lappend nets $net
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
     }
   }
   foreach net $nets {
-    set kind [$net getSigType]
-    set master [[ord::get_db] findMaster [expr {$kind eq "CLOCK" && $clock_master ne "" ? $clock_master : $buffer_master}]]
-    # The driver is a cell's output or, on a port's net, an input port.
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-        lassign [iterm_centre $driver] dx dy
-      }
-    }
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT" && [llength [$bterm getBPins]]} {
-          set driver $bterm
-          set box [[lindex [$bterm getBPins] 0] getBBox]
-          set dx [expr {([$box xMin] + [$box xMax]) / 2}]
-          set dy [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
       }
     }
     if {$driver eq "NULL"} continue
+    lassign [iterm_centre $driver] dx dy
     set groups [dict create]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -155,16 +126,12 @@ proc split_sram_detours {buffer_master min_detour {names {}} {clock_master ""}} 
       lassign $box bx0 by0 bx1 by1
       set x [expr {$side eq "west" ? $bx0 - $gap : $bx1 + $gap}]
       set y [expr {$dy < $by0 ? $by0 - $gap : $by1 + $gap}]
-      set prefix [expr {$kind eq "CLOCK" ? "sram_detour" : "signal_detour"}]
-      set name ${prefix}_[incr ::sram_detour_count]
-      while {[$block findInst $name] ne "NULL"} {
-        set name ${prefix}_[incr ::sram_detour_count]
-      }
+      set name sram_detour_[incr ::sram_detour_count]
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set branch [odb::dbNet_create $block ${name}_net]
-      $branch setSigType $kind
+      $branch setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch
       foreach iterm $loads {
@@ -174,7 +141,7 @@ proc split_sram_detours {buffer_master min_detour {names {}} {clock_master ""}} 
       incr added
     }
   }
-  puts "SRAM detour buffers on [expr {[llength $names] ? "named" : "clock"}] nets: $added"
+  puts "SRAM detour buffers: $added"
   return $added
 }
 
@@ -287,25 +254,4 @@ proc balance_clock_tree {root quantile step buffer_master} {
     clock_delay_node {*}$entry $master
   }
   puts "clock balance buffers: [expr {$::clock_balance_count - $before}]"
-}
-
-# NETS ACROSS SRAMS
-# Signal nets that a global route left over an SRAM, read from its congestion report: an edge of no capacity
-# lies over an SRAM, so an overflow there is a wire across one.
-proc sram_crossing_nets {report} {
-  set names {}
-  set sources {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-    if {[regexp {capacity:0 usage:} $line]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $names]
 }
