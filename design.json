@@ -85,6 +85,7 @@
       "+test=viterbi_queue",
       "+test=malformed +seed=3",
       "+test=mbist",
+      "+test=mbist_order",
       "+test=resets +seed=5",
       "+test=reset_cross +seed=6"
     ]

@@ -37,6 +37,8 @@ module chdec_test (
   logic        req;
   logic        cmd_start;
   logic        cmd_clear;
+  logic        cmd_start_after;
+  logic        cmd_clear_after;
   logic        ack;
   logic [23:0] snapshot;
   logic        start;
@@ -56,30 +58,34 @@ module chdec_test (
   );
 
   chdec_test_link_tck u_link_tck (
-    .tck        (tck),
-    .trst_n     (trst_n),
-    .ctrl_write (ctrl_write),
-    .ctrl_data  (ctrl_data),
-    .status     (tap_status),
-    .req        (req),
-    .cmd_start  (cmd_start),
-    .cmd_clear  (cmd_clear),
-    .ack        (ack),
-    .snapshot   (snapshot)
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .ctrl_write      (ctrl_write),
+    .ctrl_data       (ctrl_data),
+    .status          (tap_status),
+    .req             (req),
+    .cmd_start       (cmd_start),
+    .cmd_clear       (cmd_clear),
+    .cmd_start_after (cmd_start_after),
+    .cmd_clear_after (cmd_clear_after),
+    .ack             (ack),
+    .snapshot        (snapshot)
   );
 
   // CLK DOMAIN
   chdec_test_link_clk u_link_clk (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .req       (req),
-    .cmd_start (cmd_start),
-    .cmd_clear (cmd_clear),
-    .ack       (ack),
-    .snapshot  (snapshot),
-    .start     (start),
-    .clear     (clear),
-    .status    (mbist_status)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .req             (req),
+    .cmd_start       (cmd_start),
+    .cmd_clear       (cmd_clear),
+    .cmd_start_after (cmd_start_after),
+    .cmd_clear_after (cmd_clear_after),
+    .ack             (ack),
+    .snapshot        (snapshot),
+    .start           (start),
+    .clear           (clear),
+    .status          (mbist_status)
   );
 
   chdec_mbist u_mbist (

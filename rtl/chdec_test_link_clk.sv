@@ -5,8 +5,10 @@ module chdec_test_link_clk (
 
   // FROM TCK
   input  logic        req,
-  input  logic        cmd_start,     // held with req
+  input  logic        cmd_start,     // first command, held with req
   input  logic        cmd_clear,
+  input  logic        cmd_start_after, // second command
+  input  logic        cmd_clear_after,
 
   // TO TCK
   output logic        ack,
@@ -23,7 +25,8 @@ module chdec_test_link_clk (
   logic       req_last;
   logic       take;
   logic       taken;
-  logic [1:0] command;
+  logic       taken_after;
+  logic [3:0] command;
   logic [4:0] echo;
 
   chdec_sync u_req_sync (
@@ -56,24 +59,28 @@ module chdec_test_link_clk (
   assign take = (settle == 2'd3) && req_sync && !req_last;
 
   // COMMAND
+  // The round's second command acts one cycle after its first, each clear before its start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command <= 2'b00;
+      command <= 4'b0000;
       taken <= 1'b0;
+      taken_after <= 1'b0;
       start <= 1'b0;
       clear <= 1'b0;
     end else begin
       if (take) begin
-        command <= {cmd_clear, cmd_start};
+        command <= {cmd_clear_after, cmd_start_after, cmd_clear, cmd_start};
       end
       taken <= take;
-      start <= taken && command[0];
-      clear <= taken && command[1];
+      taken_after <= taken;
+      start <= (taken && command[0]) || (taken_after && command[2]);
+      clear <= (taken && command[1]) || (taken_after && command[3]);
     end
   end
 
   // ACKNOWLEDGE
-  // ack echoes the request five cycles late, so the snapshot holds the effect of the round's command.
+  // ack echoes the request five cycles late, so the snapshot holds the effect of the round's second command,
+  // which the controller takes on the fourth edge after the request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       echo <= '0;

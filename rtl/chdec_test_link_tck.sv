@@ -10,8 +10,10 @@ module chdec_test_link_tck (
 
   // TO CLK
   output logic        req,
-  output logic        cmd_start,     // held with req
+  output logic        cmd_start,     // first command, held with req
   output logic        cmd_clear,
+  output logic        cmd_start_after, // second command
+  output logic        cmd_clear_after,
 
   // FROM CLK
   input  logic        ack,
@@ -21,10 +23,8 @@ module chdec_test_link_tck (
   logic        ack_sync;
   logic [1:0]  settle;
   logic        ready;
-  logic        pending_start;
-  logic        pending_clear;
-  logic        want_start;
-  logic        want_clear;
+  logic [3:0]  pending;
+  logic [3:0]  want;
   logic        send;
   logic        receive;
   logic [23:0] mirror;
@@ -33,6 +33,7 @@ module chdec_test_link_tck (
   logic        aborted;
   logic        aborted_next;
   logic        start_lost;
+  logic        ends_clear;
 
   chdec_sync u_ack_sync (
     .clk   (tck),
@@ -54,20 +55,41 @@ module chdec_test_link_tck (
   assign ready = (settle == 2'd3);
 
   // COMMANDS
+  // Commands that wait for the same round are kept in the order of their Update-DR, as two steps of
+  // {start, clear} that the clk side applies on consecutive cycles, each clear before its start. Any
+  // longer order acts as its shortest form: a start that runs ignores what follows it in the round, and a
+  // start that finds a block held leaves busy as the last command says.
+  function automatic logic [3:0] append(logic [3:0] word, logic clear, logic start);
+    logic [3:0] result;
+    result = word;
+    if (clear) begin
+      if (!result[0]) begin
+        result[1] = 1'b1;
+      end else begin
+        result[3:2] = 2'b10;
+      end
+    end
+    if (start) begin
+      if (!result[0]) begin
+        result[0] = 1'b1;
+      end else if (result[3]) begin
+        result[2] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // The link polls all the time: every round returns a fresh status, with or without a command.
-  assign want_start = pending_start || (ctrl_write && ctrl_data[0]);
-  assign want_clear = pending_clear || (ctrl_write && ctrl_data[1]);
+  assign want = append(pending, ctrl_write && ctrl_data[1], ctrl_write && ctrl_data[0]);
   assign send = ready && !req && !ack_sync;
   assign receive = req && ack_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      pending_start <= 1'b0;
-      pending_clear <= 1'b0;
+      pending <= '0;
       req <= 1'b0;
     end else begin
-      pending_start <= want_start && !send;
-      pending_clear <= want_clear && !send;
+      pending <= send ? 4'b0000 : want;
 
       if (send) begin
         req <= 1'b1;
@@ -81,8 +103,7 @@ module chdec_test_link_tck (
   // read only after a send has loaded it.
   always_ff @(posedge tck) begin
     if (send) begin
-      cmd_start <= want_start;
-      cmd_clear <= want_clear;
+      {cmd_clear_after, cmd_start_after, cmd_clear, cmd_start} <= want;
     end
   end
 
@@ -101,17 +122,19 @@ module chdec_test_link_tck (
 
   // ABORT DETECTION
   // The clk side cannot keep its status through rst_n. A round that finds no run, no result and no busy
-  // flag after a run was seen, or after a start was sent, means that rst_n cut the run or the start off.
+  // flag after a run was seen, or after a start was sent, means that rst_n cut the run or the start off. A
+  // round whose last command is a clear may leave nothing after its start, so it never sets aborted.
   assign start_lost = (seen_running || cmd_start) && !mirror[0] && !mirror[1] && !mirror[3];
+  assign ends_clear = cmd_clear_after ? !cmd_start_after : (cmd_clear && !cmd_start);
 
   always_comb begin
     aborted_next = aborted;
-    if (cmd_clear) begin
+    if (cmd_clear || cmd_clear_after) begin
       aborted_next = 1'b0;
     end
     if (mirror[0]) begin
       aborted_next = 1'b0;
-    end else if (start_lost && !(cmd_clear && !cmd_start)) begin
+    end else if (start_lost && !ends_clear) begin
       aborted_next = 1'b1;
     end
   end
