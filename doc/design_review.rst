@@ -7,9 +7,12 @@ requirements and the plan. Each finding below came with a failing case. The plan
 last column names the bench run, flow run or check that shows the fix holding. Rows 18 to 22 come from a
 second reading of the plan and were settled in the specification in the same way. Rows 23 to 30 come from
 the review of the change to a local reset synchroniser in each region, made before its RTL was written.
-Rows 31 to 40 come from the review of release 1.1's partition and cluster outlines, whose reviewer got the
-requirements and the changed plan only, and rows 41 to 44 from the review of the forward metric memories'
-move onto the a priori memories, made in the same way.
+Rows 31 to 40 come from the review of release 1.1's partition and cluster outlines, made on the requirements
+and the changed plan alone, and rows 41 to 44 from the review of the forward metric memories' move onto the
+a priori memories, made in the same way. Their fixes lie in the release 1.1 outline plan
+(``runs/release_1_1_plan.rst``) and in the flow of commit 1ae1a9c, not in the main line's flow, which builds
+release 1.0. Rows 31, 32 and 34 hold for release 1.0 as well and are open on it. Rows 38 and 43 found
+faults in text that release 1.0's plan shares, and their fixes are in the plan.
 Where their fix lies in the flow or the constraints and is not made yet, the fix column says so. Bench runs
 are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only bench``).
 
@@ -259,94 +262,109 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
        sites, two phases half a site apart, so the pins of at most two of the four copies met the top's
        Metal2 and Metal4 tracks. 62-site channels would be 29.76 um; 63 sites break the 30 um limit.
      - minor
-     - Channels of 62 sites (29.76 um), ends of 95 sites (45.6 um), a cluster of 15,168 sites; the tap
-       table follows.
-     - the top's placement check (every partition on the site grid and every channel at most 30 um), which
-       fails on ``tests/cases/cluster_channel_bad.tcl``
+     - In the release 1.1 outline plan: channels of 62 sites (29.76 um), ends of 95 sites (45.6 um), a
+       cluster of 15,168 sites; its tap table follows. The failing case holds for release 1.0 as well
+       (``u_core1`` and ``u_core3`` at 4,400.5 and 11,503.5 sites) and is open there.
+     - not covered on release 1.0, whose placement check tests the channels' width only; on release 1.1 the
+       top's placement check at commit 1ae1a9c (every partition on the site grid and every channel at most
+       30 um), which fails on that commit's ``tests/cases/cluster_channel_bad.tcl``
    * - 32
      - All ten taps stood at one height. The chip's TopMetal2 trunks run east to west, so a VDD trunk and a
        VSS trunk cannot both cross the tap straps there, and one rail's five taps would not lie under its
        trunk.
      - serious
-     - VDD taps 20 um above mid height and VSS taps 20 um below, for trunks of 20 um with 20 um between
-       them; each rail's bridges centre on its own taps, and no stub stands within 25 um of its rail's tap
-       height. Sign-off's power sources follow, and the integration notes give the trunk heights.
-     - the top's sign-off ``grid`` and ``ir`` with the new sources; ``make maps`` tap currents
+     - In the release 1.1 outline plan: VDD taps 20 um above mid height and VSS taps 20 um below, for
+       trunks of 20 um with 20 um between them; each rail's bridges centre on its own taps, and no stub
+       stands within 25 um of its rail's tap height. Sign-off's power sources follow. The failing case
+       holds for release 1.0 as well, whose ten taps stand at y = 844.83 um, and is open there.
+     - not covered: open on release 1.0, and the release 1.1 top has not reached sign-off
    * - 33
      - The strips are 4.3% shorter with the same cells and fed from taps 5.9% further apart, so a drop
        midway between taps grows by about 17% and the trunk current beside a channel tap by about 11%. The
        plan gave no figure to show that the top's 0.6% and the density bar still hold.
      - minor
-     - None in the plan; the figures are measured on the routed top and given beside release 1.0's.
-     - the top's sign-off ``ir`` and ``make density`` on the release 1.1 top
+     - None in the release 1.1 outline plan; the figures would be measured on a routed release 1.1 top and
+       given beside release 1.0's.
+     - not covered; the release 1.1 top has not been routed
    * - 34
      - Peak load is taken from the workload run at three iterations, while the requirements put it at the
        iteration cap, which the configuration allows up to 8. Decoding fills 75.9% of a block at three
        iterations and 89.4% at eight, so the decoder's mean power could be up to 18% higher.
      - minor
      - None: the architecture sets the workload at three iterations with early stopping off, and the bench
-       that runs it is locked. The estimate stands as an open weakness.
+       that runs it is locked. The estimate stands as an open weakness. It holds for release 1.0 as well
+       and is open there.
      - not covered; listed in the verification notes
    * - 35
      - The neighbour pins were said to be centred on FM1, while the flow centres them on the joint between
        FM0 and FM1, 32 um lower.
      - minor
-     - The plan's table says where they are.
-     - ``make test-floorplan`` (neighbour pins face each other)
+     - The release 1.1 outline plan's table says where they are.
+     - ``make test-floorplan`` at commit 1ae1a9c (neighbour pins face each other)
    * - 36
      - The plan gave 200 and 204 um "of rows" between the SRAMs, which are the gaps between the macros
        before the 5 um keep-outs and the row grid.
      - minor
-     - The table gives the gaps as gaps.
-     - ``make test-floorplan`` (channels between the SRAMs)
+     - The release 1.1 outline plan's table gives the gaps as gaps.
+     - ``make test-floorplan`` at commit 1ae1a9c (channels between the SRAMs)
    * - 37
      - The partition's area was given as 2,126,956 um2; 1,775.04 x 1,198.26 is 2,126,959 um2.
      - minor
-     - Corrected.
-     - the partition's sign-off ``goals`` (die area within 2,127,100 um2)
+     - Corrected in the release 1.1 outline plan.
+     - not covered; the release 1.1 partition has not reached sign-off, whose ``goals`` check the die area
+       (within 2,127,100 um2)
    * - 38
      - The plan said the partition's own IR run sees VDD at one edge and VSS at the other, while all four
        TopMetal1 edge straps are pins, so each rail enters at both edges.
      - minor
-     - The sentence says what the run feeds.
-     - the partition's sign-off ``ir``; ``make maps`` lists each rail's two tap currents
+     - The plan's Power grid and IR drop section says what the run feeds. Release 1.0's flow feeds the same
+       pins, so the fix holds for both releases.
+     - the partition's sign-off ``ir`` on release 1.0; ``make maps`` lists each rail's two tap currents
    * - 39
      - The clock tree was said to reach 150 um further to each end; core 3's clock pin is 100 um further from
        the middle and core 0's 200 um, and the west end's test logic 160 um nearer.
      - minor
-     - Corrected in the plan.
-     - the top's sign-off ``clocks`` (port skew and clock slew)
+     - Corrected in the release 1.1 outline plan.
+     - not covered; the release 1.1 top has not reached sign-off, whose ``clocks`` check (port skew and
+       clock slew) would show it
    * - 40
      - The reset section still gave the cluster's length as 7.6 mm.
      - minor
-     - Corrected to 7.3 mm.
+     - The release 1.1 outline plan gives 7.3 mm. Release 1.0's cluster is 7.6 mm long, as the plan gives
+       it.
      - none needed
    * - 41
      - The move was taken on a first global route of the tree's database that still left 840 overflows; the
        plan gave no converged route for the new floorplan.
      - minor
-     - None in the plan; the partition's global-route stage and detailed route show whether it converges.
-     - the partition's global-route stage and detailed route on release 1.1 (``runs/core_outline_probes.rst``)
+     - None in the release 1.1 outline plan; the partition's global-route stage and detailed route show
+       whether it converges.
+     - not covered; run 1.1 I's global-route stage ended at 19 overflows and its detailed route at 117
+       violations (``runs/core_route_1_1.rst``)
    * - 42
      - Each unit that uses both forward metric memories is now up to about 900 um from one of them (about
        400 um before), and the plan budgeted neither the path from their output registers to the LLR unit
        nor the one from the forward unit into their unregistered inputs. It also named the wrong units.
      - minor
-     - The plan names the units and the paths; sign-off times them, and a register stage follows only from a
-       miss (two cycles a half-iteration would still give 6,436 cycles a block at W = 24).
-     - the partition's sign-off ``slack`` at the slow corner
+     - The release 1.1 outline plan names the units and the paths; sign-off times them, and a register
+       stage follows only from a miss (two cycles a half-iteration would still give 6,436 cycles a block at
+       W = 24).
+     - not covered; the release 1.1 partition has not reached sign-off, whose ``slack`` at the slow corner
+       would show it
    * - 43
      - The SRAM read budget of 2.0 ns left out the 5% late derate: with 7.77 ns of clock-to-output the
        1024x32's wire has 1.63 ns, the 512x64's 2.68 ns and the 64x64's 3.94 ns.
      - minor
-     - Corrected in the Memories section; the design was already timed with the derate.
-     - the partition's sign-off ``slack`` (derates in the SDC)
+     - Corrected in the plan's Memories section, which holds for both releases; the design was already
+       timed with the derate.
+     - the partition's sign-off ``slack`` on release 1.0 (derates in the SDC)
    * - 44
      - The cost list gave the pin window as 384 um wide, while its way north is the 205.8 um between FM0 and
        FM1, 98 um narrower than release 1.0's opening, and about 51 of its 110 pins stand under a memory's
        overhang.
      - minor
-     - The plan gives 205.3 um as the window's narrowest width and its track count. The first detailed
-       route then ended at 46 shorts from nine nets whose buffers stand under the overhangs; emptying those
-       pockets made the global route worse, and the fault is open.
-     - the partition's detailed route (``runs/core_outline_probes.rst``)
+     - The release 1.1 outline plan gives 205.3 um as the window's narrowest width and its track count.
+       The first detailed route then ended at 46 shorts from nine nets whose buffers stand under the
+       overhangs; emptying those pockets made the global route worse, and the fault is open.
+     - not covered; run 1.1 I's detailed route ended at 117 violations at the pin window's south-east mouth
+       (``runs/core_route_1_1.rst``)

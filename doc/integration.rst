@@ -67,14 +67,13 @@ run Z6), as ``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the fu
      - TopMetal1
      - x 399.52, 2,104.24, 3,808.96, 5,513.68, 7,218.40 at y 844.83
 
-Release 1.1 moves the taps
---------------------------
+Taps at one height
+------------------
 
-The release 1.1 outline (7,280.64 x 1,617.84 um, in the plan's Floorplan section) is not yet built, and
-the positions above are release 1.0's. In release 1.0 the VDD and VSS taps of each strap stand at one
-height, where a VDD trunk and a VSS trunk on TopMetal2 cannot both cross them. Release 1.1 puts the VDD
-taps 20 um above mid height (y = 828.92 um) and the VSS taps 20 um below it (y = 788.92 um), for trunks of
-20 um with 20 um between them, at the x positions of the plan's tap table.
+The VDD and VSS taps of each tap strap pair stand at one height (y = 844.83 um), so a VDD trunk and a VSS
+trunk on TopMetal2 cannot both cross them. This fault is open. The release 1.1 outline plan
+(``runs/release_1_1_plan.rst``) gives each rail a tap height of its own, on smaller outlines that have not
+routed clean.
 
 Supply
 ======
@@ -148,8 +147,8 @@ Budgets count from the mean clock arrival at the cluster's port registers. Drive
 20 fF. ``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and its 20 ns output budget
 counts from that falling edge. The tester or the chip's TAP controller samples it on the next rising edge.
 
-``clk`` and ``tck`` are asynchronous. ``rst_n`` is synchronised inside the cluster, and ``trst_n`` acts on the
-TAP alone. Their minimum lengths are in the interface note.
+``clk`` and ``tck`` are asynchronous. ``rst_n`` is synchronised inside the cluster, and ``trst_n`` acts only on
+the TAP and the ``tck`` side of the MBIST handshake. Their minimum lengths are in the interface note.
 
 Test
 ====
@@ -179,11 +178,13 @@ Test
      - 97
      - 96
 
-- ``rst_n`` must be asserted after power-up. ``test_mode`` may change only while ``rst_n`` is low, and
-  ``rst_n`` must then stay low for at least its minimum length, because scan leaves the reset synchronisers
-  in any state. Scan does not cover the release path of ``rst_n`` between the synchronisers.
-- Memory BIST: through the TAP, instruction MBIST_CTRL, then poll MBIST_STATUS. A run takes about 20,500
-  ``clk`` cycles, or 205 us at 100 MHz. It starts only when the decoder is idle.
+- ``rst_n`` and ``trst_n`` must both be asserted after power-up. ``test_mode`` may change only while
+  ``rst_n`` is low, and ``rst_n`` must then stay low for at least its minimum length, because scan leaves
+  the reset synchronisers in any state. Scan does not cover the release path of ``rst_n`` between the
+  synchronisers.
+- Memory BIST: through the TAP, instruction MBIST_CTRL, then poll MBIST_STATUS. A run holds
+  ``s_axis_tready`` low for 20,545 ``clk`` cycles, or 205.45 us at 100 MHz. It starts only when the decoder
+  is idle.
 
 The TAP's instructions (4-bit register, IDCODE after Test-Logic-Reset; the interface note, TAP and memory
 BIST, gives the fields):
@@ -210,9 +211,10 @@ BIST, gives the fields):
 The MBIST procedure, as ``tests/mbist`` runs it on both final netlists (release run):
 
 1. Hold ``rst_n`` low for at least 10 ``clk`` cycles with ``clk`` running, release it, and hold ``trst_n``
-   low for at least 2 ``tck`` cycles (or reach Test-Logic-Reset by five TMS highs).
+   low for at least 2 ``tck`` cycles. Five TMS highs can take the place of ``trst_n`` only once ``trst_n``
+   has been asserted since power-up.
 2. Load MBIST_CTRL and shift 01 (start); Update-DR starts March C- on all 20 memories at once, port A of
-   every memory, then port B of the six two-port ones.
+   every memory, then port B of the eight two-port ones.
 3. Load MBIST_STATUS and read it until running is 0 and done is 1. On fault-free memories it reads
    0x0000002 (done); the bench's two planted faults (core 1's AP_ODD port B, core 2's FM1 port A) read
    0x0081006 (done, fail, and the flags of those two memories). Both runs read done 208.0 us after the start.
@@ -272,6 +274,8 @@ Both levels are signed off at release 1.0 and nothing is pending. What the chip 
   the partition as a black box judged by its own run; the chip's full-deck DRC over the cluster has not been
   run.
 - The end taps of each rail carry unequal currents (the table above); we have not traced why.
+- The VDD and VSS taps stand at one height, where the chip's two trunks cannot both cross them (Placement
+  and pins, Taps at one height).
 - The SRAMs' fast timing view is characterised at -55 C, while the cells are at -40 C.
 - Scan does not cover the release path of ``rst_n`` between the synchronisers, and ``test_mode`` may change
   only while ``rst_n`` is low.

@@ -256,8 +256,8 @@ arrived.
 Output blocks
 =============
 
-A good block gives its decoded bits in 32-bit words, then its status word. A rejected block gives its
-status word alone.
+A good block gives its decoded bits in 32-bit words, then its status word. A block that is rejected or ends
+early gives its status word alone.
 
 - Turbo: the K - F decisions of positions F to K-1, the CRC-24 parity bits included.
 - Viterbi tail-biting: L decisions. Viterbi terminated: L - 6 decisions, the tail left out.
@@ -306,7 +306,7 @@ The status word has ``m_axis_tuser`` and ``m_axis_tlast`` high.
      -
      - 0
 
-For a rejected block only tag, error, code and mode are set.
+For a block with the error bit set, only tag, error, code and mode are set, and the other bits are 0.
 
 ``ctl_done`` is high in the cycle after a status word passes and low in every other cycle. ``ctl_error`` is
 high in that same cycle when bit 8 of the word is set, and never without ``ctl_done``. Each block's status
@@ -332,9 +332,9 @@ tail steps of zero input. Tail-biting blocks run two passes over the block, keep
 back twice, the second time from the state in which the first trace ended (the plan, Viterbi).
 
 Viterbi blocks go to the cores in turn and may decode side by side. The turn passes to the next core with
-every Viterbi configuration that passes its checks, whether or not its framing later fails, and goes back to
-core 0 after ``rst_n`` and after MBIST. A turbo block uses all four cores and
-waits until every core is free. Output always follows the order of arrival.
+every Viterbi configuration that passes its checks and does not itself carry ``s_axis_tlast``, whether or
+not its framing later fails, and goes back to core 0 after ``rst_n`` and after MBIST. A turbo block uses all
+four cores and waits until every core is free. Output always follows the order of arrival.
 
 Shared resources
 ================
@@ -371,8 +371,8 @@ The order of requests that meet on one resource is fixed as follows. Each rule i
 Throughput
 ==========
 
-Back-to-back 6144-bit blocks at three iterations with early stopping off leave one status word every 6,386
-cycles (the plan, Throughput). The bench measures this as ``FIGURE block_cycles``.
+Back-to-back 6144-bit blocks at three iterations with early stopping off leave one status word every 6,424
+cycles at ``WINDOW`` = 24 (the plan, Throughput). The bench measures this as ``FIGURE block_cycles``.
 
 TAP and memory BIST
 ===================
@@ -396,7 +396,7 @@ Capture-IR loads 0001.
    * - MBIST_CTRL
      - 1000
      - 2
-     - bit 0 start, bit 1 clear; Update-DR acts on a 1
+     - bit 0 start, bit 1 clear. Update-DR acts on a 1, and with both bits 1 the clear acts first.
    * - MBIST_STATUS
      - 1001
      - 25
@@ -437,9 +437,17 @@ MBIST_STATUS, captured in Capture-DR:
 
 A start runs March C- on all 20 memories at once: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0,
 with solid backgrounds, first through port A of every memory, then through port B of the two-port ones.
-Each collar skips the addresses beyond its own depth. A run takes 20,480 ``clk`` cycles and a few for
-synchronisation. A clear resets done, fail, aborted, busy and the memory flags. A start while running is
+Each collar skips the addresses beyond its own depth. March C- takes 20,480 ``clk`` cycles. A start that runs
+lowers ``s_axis_tready`` within 20 ``tck`` cycles of its Update-DR and holds it low for 20,545 ``clk``
+cycles. A clear resets done, fail, aborted, busy and the memory flags. A start or a clear while running is
 ignored. On exit the decoder's state is cleared, so the next block starts as after a reset.
+
+A command crosses to ``clk`` on the ``tck`` cycles after its Update-DR, so it waits while ``tck`` is stopped.
+MBIST_CTRL commands act in the order of their Update-DR, also when two DR scans follow each other straight
+from Update-DR, and no spacing between two MBIST_CTRL updates is needed. A start and then a clear in the next
+scan, for example, leave MBIST_STATUS at 0x0000000 while a block is held. A Capture-DR of MBIST_STATUS 20 or
+more ``tck`` cycles after a command's Update-DR shows its effect. An earlier one may show any field as it was
+before the command.
 
 Resets
 ======
@@ -455,14 +463,15 @@ Resets
    * - ``rst_n``
      - 10 ``clk`` cycles
      - the handshake between ``tck`` and ``clk``, below
-     - the whole ``clk`` domain: loader, sequencer, cores, output and the MBIST controller's ``clk`` side.
-       Blocks in flight are lost without status words. A running MBIST stops and MBIST_STATUS shows aborted.
-       Memory contents are kept but never read before they are written again.
+     - the whole ``clk`` domain: loader, sequencer, cores, output and the MBIST controller's ``clk`` side,
+       which holds done, fail, busy and the memory flags. Blocks in flight are lost without status words.
+       A running MBIST stops and MBIST_STATUS shows aborted. Memory contents are kept but never read before
+       they are written again.
    * - ``trst_n``
      - 2 ``tck`` cycles
      - the acknowledge of a request that ``trst_n`` cut off must have fallen before the TAP side sends again
-     - the TAP controller, its instruction and data registers and the ``tck`` side of the MBIST handshake.
-       A running MBIST goes on, and its result can be read once it ends.
+     - the TAP controller, its instruction and data registers and the ``tck`` side of the MBIST handshake,
+       with ``aborted``. A running MBIST goes on.
 
 Both resets act asynchronously when asserted. ``rst_n`` is released on ``clk`` by a central two-stage
 synchroniser, whose output clears a local two-stage synchroniser in each region of the top and in each
@@ -508,7 +517,10 @@ synchroniser edges and the five-cycle echo on ``clk``, and the crossing bound ba
 next request no sooner than its fourth ``tck`` edge after the release, on the acknowledge that it sampled at
 the second, so 2 ``tck`` cycles leave about 30 ns.
 
-``rst_n`` must be asserted after power-up. ``test_mode`` may change only while ``rst_n`` is low, and ``rst_n``
-must then stay low for its minimum length. Scan leaves any value in the synchronisers, and a region whose
-local synchroniser still held 1 would otherwise run while the others are in reset, or leave reset two edges
-after them.
+``rst_n`` and ``trst_n`` must both be asserted after power-up. Test-Logic-Reset does not clear the ``tck``
+side of the MBIST handshake, whose pending command, request and ``aborted`` only ``trst_n`` clears, and the
+cluster has no power-up reset of its own.
+
+``test_mode`` may change only while ``rst_n`` is low, and ``rst_n`` must then stay low for its minimum
+length. Scan leaves any value in the synchronisers, and a region whose local synchroniser still held 1 would
+otherwise run while the others are in reset, or leave reset two edges after them.

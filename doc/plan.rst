@@ -370,7 +370,7 @@ Our own timing script checks this limit in every mode.
 in each core, which releases that region two edges later. Every synchroniser has two flops, its first stage
 samples 1, and ``test_mode`` bypasses it, so in scan the tester's ``rst_n`` reaches every flop. Only the seven
 arcs from the central output to the local synchronisers cross the cluster within a cycle, instead of one
-synchronised reset reaching some 60,000 flops across 7.3 mm. Each local synchroniser stands at its
+synchronised reset reaching some 60,000 flops across 7.6 mm. Each local synchroniser stands at its
 region's mean clock arrival, the south one in the middle of the strip, and the seven arcs are timed as
 ``clk`` paths with recovery and removal.
 
@@ -396,9 +396,9 @@ region's mean clock arrival, the south one in the middle of the strip, and the s
      - ``u_rst_sync`` in ``chdec_core``
      - everything in the partition; the partition's ``rst_n`` pin clears this synchroniser alone
 
-``trst_n`` resets the TAP alone. Clock gates (sg13g2_slgcp_1, test enable from ``test_mode``) stop the Viterbi
-unit in turbo mode, the backward and LLR units in Viterbi mode, the MBIST collars outside MBIST and the
-decoder units during MBIST.
+``trst_n`` resets only the TAP and the ``tck`` side of the MBIST handshake. Clock gates (sg13g2_slgcp_1,
+test enable from ``test_mode``) stop the Viterbi unit in turbo mode, the backward and LLR units in Viterbi
+mode, the MBIST collars outside MBIST and the decoder units during MBIST.
 
 Scan is full and uses muxed-D flops: four chains in each core, four ``clk`` chains and one ``tck`` chain in the
 top, 21 in all, stitched by location after placement. Each core's chain ends in a top-level flop beside the
@@ -410,181 +410,68 @@ Floorplan
 =========
 
 The cluster is a 4.5:1 rectangle between the HARQ buffer to the north and the MAC to the south. The four
-cores sit in a row with 29.76 um channels and 45.6 um ends, between a north strip for the loader and a south strip
-for the sequencer, the QPP generators, the crossbars, the CRC, the output and, at the west end, the TAP and
-MBIST controller. LLR input pins are on the north edge, output pins on the south edge and test and flag pins
-on the west edge. The loader's writes reach each core through a register stage of its own, placed in the
-north strip above that core, because top run L missed setup by 0.63 ns where one cycle spanned the strip.
-The loader's block end is delayed by the same cycle, so no core starts a Viterbi block before its last write
-has landed.
+cores sit in a row with 30 um channels and ends of about 407 um, between a north strip for the loader and a
+south strip for the sequencer, the QPP generators, the crossbars, the CRC, the output and, at the west end,
+the TAP and MBIST controller. LLR input pins are on the north edge, output pins on the south edge and test
+and flag pins on the west edge. The loader's writes reach each core through a register stage of its own,
+placed in the north strip above that core, because top run L missed setup by 0.63 ns where one cycle spanned
+the strip. The loader's block end is delayed by the same cycle, so no core starts a Viterbi block before its
+last write has landed.
 
 The south strip is sized by the crossbar's worst cut. All four data streams of both parities can cross the
 middle channel in one cycle (K = 6144 maps core 0 to memory 3). Routed, the cut at the middle channel holds
 about 850 wires with the broadcasts, against about 1,100 free Metal3 and Metal5 tracks in the 300 um strip.
 The north strip is 121 um, sized by the wires that gather at the channels' north mouths.
 
-Outlines
---------
-
-The outlines of release 1.0 (partition 1,674.72 x 1,270.08 um, cluster 7,603.68 x 1,689.66 um) left ends of
-407 um beside ``u_core0`` and ``u_core3``. They carried 44 and 59 wires across the partitions' height and no
-cells, about 1.03 mm2 or 8% of the die. From release 1.1 the partition keeps its area and becomes lower and
-wider, so that four of them fill the cluster's length:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - figure
-     - release 1.0
-     - release 1.1
-     - change
-   * - partition (um)
-     - 1,674.72 x 1,270.08
-     - 1,775.04 x 1,198.26
-     - +6.0% x -5.7%
-   * - partition area (um2)
-     - 2,127,028
-     - 2,126,959
-     - -0.003%
-   * - sites x rows
-     - 3,489 x 336
-     - 3,698 x 317
-     -
-   * - cluster (um)
-     - 7,603.68 x 1,689.66
-     - 7,280.64 x 1,617.84
-     - -4.2% x -4.3%
-   * - cluster area (mm2)
-     - 12.848
-     - 11.779
-     - -8.3%
-   * - channels (um)
-     - 30.0
-     - 29.76
-     - -0.24
-   * - ends (um)
-     - 407.4
-     - 45.6
-     - -361.8
-   * - tap pitch along the cluster (um)
-     - 1,704.72
-     - 1,804.80
-     - +5.9%
-
-The sizes are derived as follows:
-
-- The cluster's height is the partition's plus the strips (121 um north, 298.62 um south), in rows of
-  3.78 um, and its width is 4.5 times that on the 0.48 um site grid. With the partition's area A fixed and
-  ends of width E, the partition's height H solves 4 A / H + 89.28 + 2 E = 4.5 (H + 420). E = 60 um, as the
-  architecture first estimated, gives H = 1,201 um. E = 40 um gives H = 1,197 um, which we round up to 317
-  rows (1,198.26 um).
-- An end holds one tap strap pair, 2 to 28 um from the partition's edge as in a channel, and the wires
-  between the strips. On top run Z6 the east end carried 59 such wires and the west end 44, on Metal2 and
-  Metal4. A 45.6 um end has 95 tracks a layer, and a 30 um channel already carries 62 to 72 such wires
-  beside the 128 neighbour wires that cross it. The east end also takes the 64 wires of core 3's
-  termination input, which leave it at the partition's side pins. The strap stands 17.7 um from the die
-  edge, clear of the chip's own TopMetal1.
-- Channels and ends are whole sites (62 and 95), so that every partition stands on the site grid and its
-  pins lie on the top's tracks. With 30 um channels the partitions stood half a site apart in their phase
-  to the tracks.
-- The partition's area stays within release 1.0's outline limit of 2,127,100 um2, so its width is
-  3,698 sites (1,775.04 um), the most that fits. The ends take up the rest of the cluster's length,
-  (7,280.64 - 4 x 1,775.04 - 3 x 29.76) / 2 = 45.6 um.
-
 Inside a core, the two a priori memories stand at the south edge in R0 with their pins facing south over a
 register and routing channel of 79.4 um, since only the top's crossbar and output reach them. Cells stand only
 in the 19 um band next to the pin rows, where the wrappers' and collars' registers sit. A placement blockage
 keeps the rest of the channel for the wires between the collars, the ``apm_`` pins and the window, since logic
 placed there would reach the units north of the memories over them, where only Metal5 is free. A pin
-window between them carries the ``apd_``, ``seq_``, ``cfg_`` and ``bist_`` ports north to the decoder units.
-The LLR memory stands at the north edge beside the ``ld_`` pins. From release 1.1, FM0 and FM1 stand on the
-a priori memories, one row above each (on the row grid), both mirrored (MX) so that their pins face north
-into the one band between them and the LLR memory, where the recursion and LLR units sit. FM0 is flush with
-the west edge and FM1 with the east edge. No macro is rotated, and ``nbw_`` and ``nbe_`` pins face each other
-across the channels.
-
-Release 1.0 put FM0 (R0) and FM1 (MX) back to back in the middle of the core. At the lower outline that pair
-split the logic into two bands of 182 and 223 um and blocked Metal2 and Metal4 over 784 um across the core's
-middle, and the partition's global route did not converge (``runs/core_outline_probes.rst``). Stacked on
-the a priori memories, the forward metric memories leave one band of 468.6 um, and the tree stage's first
-global route left 840 overflows against release 1.0's 1,205 in the same probe.
-
-.. list-table:: Partition floorplan of release 1.1 (x from the west edge, y from the south edge, um)
-   :header-rows: 1
-   :widths: 30 25 45
-
-   * - object
-     - place
-     - notes
-   * - ``u_ap_even_ram`` (685.49 x 385.37)
-     - 0, 79.38
-     - R0, flush with the west edge
-   * - ``u_ap_odd_ram``
-     - 1,089.12, 79.38
-     - R0, flush with the east edge within a site
-   * - pin window
-     - 695.5 to 1,079.1
-     - 110 pins (``apd_`` 49, ``cfg_`` 22, ``bist_`` 22, ``seq_`` 7, test and scan 10), 384 um wide
-   * - ``apm_even_`` and ``apm_odd_`` pins
-     - under their memory
-     - 71 pins each, south edge, 20 um in from the memory's ends
-   * - ``u_fm0_ram`` (784.48 x 64.36)
-     - 0, 468.72
-     - MX, pins north, 3.97 um above the even a priori memory, flush with the west edge
-   * - ``u_fm1_ram``
-     - 989.76, 468.72
-     - MX, pins north, above the odd a priori memory, flush with the east edge within a site (its outline
-       starts 0.42 um east of its origin)
-   * - band
-     - 533.08 to 1,001.70
-     - 468.6 um of rows between the forward metric memories and the LLR memory; at the forward metric
-       memories' height the window between them is 205.3 um wide
-   * - ``u_llr_ram`` (784.48 x 191.34)
-     - 495.36, 1,001.70
-     - R0, pins south, one row from the north edge
-   * - ``ld_`` pins
-     - north edge, 335 to 485
-     - 74 pins, west of the LLR memory
-   * - ``clk``, ``rst_n``
-     - north edge, 1,290 to 1,310
-     - east of the LLR memory
-   * - ``nbw_`` and ``nbe_`` pins
-     - west and east edges, 687 to 847
-     - 128 pins a side at 1.26 um (160.0 um), centred on the band, bit i of one side at the height of bit i of
-       the other
+window of at least 60 um between them carries the ``apd_``, ``seq_``, ``cfg_`` and ``bist_`` ports north to the
+decoder units. The LLR memory stands at the north edge beside the ``ld_`` pins. FM0 (R0) and FM1 (MX) sit
+back to back in the middle with the recursion and LLR units on both pin sides. No macro is rotated, and
+``nbw_`` and ``nbe_`` pins face each other across the channels.
 
 Every SRAM has a 5 um keep-out for rows. The rows stop one row short of the north and south edges, so that
 the edge rails and their via stacks stay inside the die, and with them the obstruction of the partition's
 abstract.
 
-The partition's area follows from its synthesis: standard cells fill 52% of the core area outside the SRAM
-footprints (halos included), as ``make test-floorplan`` measures it at placement. The lower partition keeps
-that figure, since its area and the SRAMs' footprints are those of release 1.0.
+The partition's outline follows from the first synthesis: standard cells fill 52% of the core area outside
+the SRAM footprints (halos included). The cluster's outline then follows from the partitions, the strips and
+the 4.5:1 ratio. Its height is the partition's and the strips' in whole rows of 3.78 um, and its width is
+4.5 times that on the 0.48 um site grid. The ends take up the rest of the length. They carry the wires
+between the strips (44 at the west end and 59 at the east end on top run Z6) and no cells.
 
-What the new outline costs:
+.. list-table:: Outlines (x from the west edge, y from the south edge)
+   :header-rows: 1
+   :widths: 40 60
 
-- The partitions stand 1,804.80 um apart instead of 1,704.72 um. The crossbar's span from core 0's even
-  memory pins to core 3's odd ones grows from 6.75 to 7.15 mm and the loader's broadcast from the middle to
-  the outer register stages by about 150 um. The top's clock, which enters at the middle, reaches core 3's
-  clock pin over 3,120 um instead of 3,020 um and core 0's over 2,295 um instead of 2,095 um, while the
-  west end's test logic stands 160 um nearer the middle.
-- Inside a core, the a priori memories stand 100 um further apart and the window between them is 384 um
-  wide instead of 283 um. The rows between the SRAMs form one band of 468.6 um instead of two of 239.2 um,
-  so the bands lose 10 um of height in all, and the forward metric memories no longer divide them. The
-  forward metric memories stand about 1,000 um apart, at the west and east edges. The forward unit writes
-  both, the LLR unit reads both through their output registers, and the Viterbi unit writes and reads both,
-  so each of these units reaches one of them across up to about 900 um, where release 1.0 had both within
-  about 400 um. The memories' inputs have no register in the wrapper. Sign-off times these paths at the slow
-  corner; a register stage would follow only from a miss there.
-- The pin window is 384 um wide at the south edge, but its way north is the 205.3 um between FM0 and FM1,
-  98 um narrower than release 1.0's opening into the lower band. It holds about 850 tracks on Metal2 and
-  Metal4 for the window's 110 pins and the wires between the band and the window's logic.
-- The tap straps stand 6% further apart, and each core is 6% wider between the edges where its rails are fed,
-  so the partition's own drop grows by about 13%. The strips are 4.3% shorter with the same cells and are
-  fed from taps 5.9% further apart, so a drop midway between taps would grow by about 17%. The worst drop of
-  release 1.0 stood in the south strip below the middle tap, where the taps' height falls by 36 um, which
-  shortens the tap straps' run to the strip by as much. The top's drop is measured on the routed top.
+   * - figure
+     - value
+   * - partition
+     - 1,674.72 x 1,270.08 um, 3,489 sites by 336 rows
+   * - cluster
+     - 7,603.68 x 1,689.66 um, 12.848 mm2
+   * - north and south strips
+     - 120.96 and 298.62 um
+   * - channels
+     - 30.0 um
+   * - ends
+     - 407.52 um west, 407.28 um east
+   * - partitions' lower left corners
+     - x 407.52, 2,112.24, 3,816.96 and 5,521.68 um at y 298.62 um, 1,704.72 um apart
+
+Two faults of this outline are known and open on release 1.0 (rows 31 and 32 of the review table in
+``doc/design_review.rst``):
+
+- A 30 um channel is 62.5 sites, so ``u_core1`` and ``u_core3`` stand half a site off the top's site grid
+  (at 4,400.5 and 11,503.5 sites), and their pins lie between the top's Metal2 and Metal4 tracks.
+- The VDD and VSS taps of each tap strap pair stand at one height (Power grid and IR drop). The chip's
+  TopMetal2 trunks run east to west, so a VDD trunk and a VSS trunk cannot both cross them there.
+
+The release 1.1 outline plan (``runs/release_1_1_plan.rst``) removes both on smaller outlines, which have
+not routed clean.
 
 Power grid and IR drop
 ======================
@@ -597,10 +484,10 @@ straps' ends on both side edges, along the full height, and all four TopMetal1 e
 partition's own IR run feeds each rail at both edges, as the top does. Where an SRAM reaches a side edge,
 the rail fed there has one more Metal5 strap between each two of its straps, out to the inner edge strap.
 
-The top has a 12 um TopMetal1 tap strap a rail in each channel and half a channel outside each end
-partition, VDD west of the centre line and VSS east of it. Each tap strap joins the partition edge strap of its net beside
+The top has a 12 um TopMetal1 tap strap a rail in each channel and 15 um outside each end partition, VDD
+west of the centre line and VSS east of it. Each tap strap joins the partition edge strap of its net beside
 it by 20 um TopMetal1 bridges every 40 um, and Metal5 stubs run from it to the partitions' Metal5 pins on
-the other edge; no stub stands within 25 um of its rail's tap height. The north strip has its own Metal1, Metal5
+the other edge; no stub stands within 25 um of the taps' height. The north strip has its own Metal1, Metal5
 and TopMetal1 grid. In the south strip two TopMetal1 trunks of seven rows, VDD above VSS, run along its
 top edge, join their tap straps directly and cross the other rail's tap straps on Metal5 jumpers; they
 replace the strip's Metal5 straps.
@@ -616,41 +503,10 @@ top's IR drop and current density (run record "Top IR drop and stub current dens
 - the south strip's trunks: its crossbars drew their current over up to 850 um of Metal1 rails and 4 um
   Metal5 straps.
 
-.. list-table:: Supply taps of release 1.1, TopMetal1, 12 x 20 um, VDD centred at y = 828.92 um and VSS at
-   y = 788.92 um
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - tap strap pair
-     - centre line x (um)
-     - VDD strap centre x (um)
-     - VSS strap centre x (um)
-   * - west end
-     - 30.72
-     - 23.72
-     - 37.72
-   * - channel ``u_core0`` / ``u_core1``
-     - 1,835.52
-     - 1,828.52
-     - 1,842.52
-   * - channel ``u_core1`` / ``u_core2``
-     - 3,640.32
-     - 3,633.32
-     - 3,647.32
-   * - channel ``u_core2`` / ``u_core3``
-     - 5,445.12
-     - 5,438.12
-     - 5,452.12
-   * - east end
-     - 7,249.92
-     - 7,242.92
-     - 7,256.92
-
 Sign-off feeds the partition's own IR run at its highest-layer pins, the four TopMetal1 edge straps, so
 each rail enters at both side edges, as it does at the top, though without the Metal5 stubs. VDD and VSS
-each enter the cluster at five taps where the chip's TopMetal2 trunks cross the top's tap straps. The two
-trunks run east to west, so each rail has a height of its own, 20 um above and below mid height, for trunks
-of 20 um with 20 um between them.
+each enter the cluster at five taps where the chip's TopMetal2 trunks cross the top's tap straps at mid
+height.
 
 Static drops of the two levels add, and their sum must stay within 2% at 1.25 times the peak-load power. We
 give 1.0% to the partition, whose grid spreads its own current from the edge pins, and 0.6% to the cluster,

@@ -92,6 +92,6 @@ Weaknesses found by probes and reading
   configuration allows up to 8. Decoding fills 75.9% of a block at three iterations and 89.4% at eight, so
   the decoder's mean power at a cap of 8 could be up to 18% higher than the figure that sets the IR runs
   (row 34 of the review table). The bench is locked, and no run at a cap of 8 has measured it.
-- Release 1.0 put the VDD and VSS taps of each strap at one height, where the chip's two TopMetal2 trunks
-  cannot both cross them (row 32 of the review table). Release 1.1's flow gives each rail a height of its
-  own; release 1.0's integration notes keep the old positions.
+- The VDD and VSS taps of each strap stand at one height, where the chip's two TopMetal2 trunks cannot
+  both cross them (row 32 of the review table). This is open. The release 1.1 plan
+  (``runs/release_1_1_plan.rst``) gives each rail a height of its own.

@@ -3,11 +3,11 @@ Release 1.0 against 1.1
 =========================
 
 Release 1.0 is commit 983f3b8 (``runs/release_1_0.rst``); ``git checkout 983f3b8`` and ``make signoff``
-rebuild it. Release 1.1 is the same RTL, bench, modes, constraints and limits on new partition and cluster
-outlines (the plan's Floorplan section). When these figures were taken, release 1.1's partition had not
-yet routed clean (``core_outline_probes.rst``, ``core_route_1_1.rst``), so its column holds what the
-floorplan, placement and global route give; a figure that needs a clean routed database is marked "not
-yet".
+rebuild it. The main line is on release 1.0's flow. Release 1.1 is the same RTL, bench, modes, constraints
+and limits on new partition and cluster outlines (``release_1_1_plan.rst``), and its column comes from the
+flow of commit 1ae1a9c. Release 1.1's partition has not routed clean (``core_outline_probes.rst``,
+``core_route_1_1.rst``), so its column holds what the floorplan, placement and global route give; a figure
+that needs a clean routed database is marked "not yet".
 
 .. list-table::
    :header-rows: 1
