@@ -439,8 +439,9 @@ A start runs March C- on all 20 memories at once: w0 up, r0 w1 up, r1 w0 up, r0 
 with solid backgrounds, first through port A of every memory, then through port B of the two-port ones.
 Each collar skips the addresses beyond its own depth. March C- takes 20,480 ``clk`` cycles. A start that runs
 lowers ``s_axis_tready`` within 20 ``tck`` cycles of its Update-DR and holds it low for 20,545 ``clk``
-cycles. A clear resets done, fail, aborted, busy and the memory flags. A start or a clear while running is
-ignored. On exit the decoder's state is cleared, so the next block starts as after a reset.
+cycles. A start that runs clears done, fail, aborted, busy and the memory flags, and a start that finds the
+decoder busy sets busy and keeps the other fields. A clear resets done, fail, aborted, busy and the memory
+flags. A start or a clear while running is ignored. On exit the decoder's state is cleared, so the next block starts as after a reset.
 
 A command crosses to ``clk`` on the ``tck`` cycles after its Update-DR, so it waits while ``tck`` is stopped.
 MBIST_CTRL commands act in the order of their Update-DR, also when two DR scans follow each other straight

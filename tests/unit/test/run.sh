@@ -50,6 +50,14 @@ build fault_llr "$faults/llr/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
 build fault_fm_ap "$faults/fm_ap/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$faults/fm_ap/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
+# The order bench takes the test logic alone and drives the collar flags itself.
+mkdir -p "$out/order"
+verilator --binary --timing -j 2 -O2 --top-module tb_order --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -Mdir "$out/order" -o tb_order \
+  rtl/chdec_sync.sv rtl/chdec_tap.sv rtl/chdec_test_link_tck.sv rtl/chdec_test_link_clk.sv \
+  rtl/chdec_mbist.sv rtl/chdec_test.sv tests/unit/test/tb_order.sv > "$out/order/build.log" 2>&1 \
+  || { tail -30 "$out/order/build.log"; echo "run.sh: build order failed" >&2; exit 1; }
+
 # RUNS
 passed=0
 failed=0
@@ -73,6 +81,20 @@ run() {
 run clean clean 0 +tests=all
 run fault_llr fault_llr 1 +tests=fault +expect_flags=00001 +faults
 run fault_fm_ap fault_fm_ap 2 +tests=fault +expect_flags=0000A +faults
+
+first_seed=$seed
+for seed in $(seq "$first_seed" $((first_seed + ${ORDER_SEEDS:-4} - 1))); do
+  run "order_seed$seed" order 0
+done
+seed=$first_seed
+
+# BAD INPUT
+# The order bench on the handshake before the fix must fail.
+if bash tests/cases/mbist_order_merged.sh; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 echo "unit_test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
