@@ -84,5 +84,5 @@ handoff:
 
 # CI
 # CI stops the partition at placement, so the top's early run reads the partition's placed views.
-test: model-test test-pins test-maps flow-core-ci
+test: model-test test-pins test-maps release-edge flow-core-ci
 	$(MAKE) bench mutants signoff-early-cluster CORE_VIEW_STAGE=3_place

@@ -489,8 +489,8 @@ assertion crosses the reset tree, and is lost with its block. ``s_axis_tready`` 
 edge after ``rst_n`` rises, or on the sixth if ``rst_n`` rises too close to the first: two edges pass the
 central synchroniser, two the loader's own, and one sets the ready register. So it is high at most six
 ``clk`` cycles after ``rst_n`` rises. A beat offered from the first cycle after the release is taken in the
-cycle ``s_axis_tready`` rises. An MBIST start that ``rst_n`` cut off may still reach the MBIST controller a
-few cycles after the release. ``s_axis_tready`` then rises as after any reset and falls again when the start
+cycle ``s_axis_tready`` rises. An MBIST start that ``rst_n`` cut off may still reach the MBIST controller in
+the handshake's first round after the release, about 40 ``clk`` cycles later at a 25 MHz ``tck``. ``s_axis_tready`` then rises as after any reset and falls again when the start
 arrives, and a configuration beat taken before that makes the start busy, as under Shared resources.
 
 While ``trst_n`` is low, ``tdo`` is low and the TAP sits in Test-Logic-Reset. Either reset alone leaves the

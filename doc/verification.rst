@@ -82,6 +82,14 @@ Weaknesses found by probes and reading
 - The kit's scan flop checks setup at its scan input whatever its enable, so the partition's views time
   ``scan_in`` into the partition in every mode; the top's constraints take a setup false path to those pins
   in func and mbist, proved by ``tests/scan_in``.
+- The sequencer's ``blk_ready`` is combinational and reads 1 while the south strip is held in reset. The
+  release-edge bench (``tests/release_edge``) passes with every region released one edge early or late, and
+  with the south strip up to four edges late. Five edges late, the loader's offer is taken as accepted by a
+  sequencer that cannot record it, the block is lost and a later MBIST start runs while the loader holds a
+  block. The interface note promises one edge, so this is a margin and not a failure.
+- The release-edge bench's MBIST start, cut off by ``rst_n``, reaches the controller no sooner than 39
+  ``clk`` edges after the release, so a one-edge skew never sets the start and a first-cycle beat against
+  each other there. The outcome in which the start runs and the beat waits is not exercised.
 - A priori memory conflicts (status code 7) cannot occur for a configuration that passes the loader's checks,
   so the crossbar's conflict flag is tested only by its unit bench.
 - The SRAMs' fast view is characterised at -55 C, while the cells are at -40 C.

@@ -1,7 +1,13 @@
 SIGNOFF_OUT ?= build/signoff
 PYTHON ?= python3
 
-.PHONY: reset4 scan-shift density maps test-maps flat-timing test-pins
+.PHONY: release-edge reset4 scan-shift density maps test-maps flat-timing test-pins
+
+# RELEASE EDGE
+# Each local reset release forced one clk edge early and late on RTL; the south strip five edges late must fail.
+release-edge:
+	tests/release_edge/release_edge.sh
+	tests/release_edge/release_edge.sh bad
 
 # FOUR-STATE RESET
 # NETLIST, when set, replaces the RTL (top and partition netlists, space-separated).
