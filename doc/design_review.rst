@@ -31,7 +31,8 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
      - serious
      - A valid flag for each order, cleared by the configuration; until set, saved and received metrics
        read as equal metrics.
-     - bench ``test=first_block``, bit-exact against the model
+     - bench ``test=sizes`` and ``test=mbist``, whose scenario ``first_block`` decodes the first block after
+       reset, bit-exact against the model
    * - 2
      - Neighbour metrics would be used in this half-iteration or the next depending on K.
      - minor
@@ -180,10 +181,11 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
        stands at its region's mean clock arrival, the south one in the middle of the strip. The interface
        note states that a region released one edge early or late loses nothing, and why. The top's
        placement puts the north and south synchronisers at the middle of their strips, and sign-off times the
-       arcs in ``func`` and ``mbist``; no forced-release bench run exists yet.
-     - flat timing of the seven arcs, recovery and removal in ``func`` and ``mbist`` at both corners; a bench
-       run with each local release forced one edge early and one edge late, a configuration beat from the
-       first cycle and an MBIST start in flight
+       arcs in ``func`` and ``mbist``.
+     - flat timing of the seven arcs, recovery and removal in ``func`` and ``mbist`` at both corners;
+       ``make release-edge`` (``tests/release_edge``), each local release forced one edge early and one
+       edge late on RTL with a configuration beat from the first cycle and an MBIST start in flight, 15 of
+       15 cases passing; the final netlists are not run there
    * - 24
      - The gate-level run of the top draws every register at random at time 0 and simulates the partition
        as its RTL, which resets on a falling edge. A partition synchroniser whose second stage is drawn at 0

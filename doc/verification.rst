@@ -90,6 +90,10 @@ Weaknesses found by probes and reading
 - The release-edge bench's MBIST start, cut off by ``rst_n``, reaches the controller no sooner than 39
   ``clk`` edges after the release, so a one-edge skew never sets the start and a first-cycle beat against
   each other there. The outcome in which the start runs and the beat waits is not exercised.
+- The reset regions rest on the top's hierarchical synthesis. A flat synthesis of the top merges
+  ``u_north_rst_sync`` and ``u_south_rst_sync`` into ``u_west_rst_sync``, whose flops are alike, and the
+  flat timing check's reset query fails such a netlist (1,918 clear pins on the wrong synchroniser, on a
+  netlist made for the query's own test). The RTL carries no keep attribute on the synchronisers.
 - A priori memory conflicts (status code 7) cannot occur for a configuration that passes the loader's checks,
   so the crossbar's conflict flag is tested only by its unit bench.
 - The SRAMs' fast view is characterised at -55 C, while the cells are at -40 C.

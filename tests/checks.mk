@@ -1,7 +1,7 @@
 SIGNOFF_OUT ?= build/signoff
 PYTHON ?= python3
 
-.PHONY: release-edge reset4 scan-shift density maps test-maps flat-timing test-pins
+.PHONY: release-edge test-reset-regions reset4 scan-shift density maps test-maps flat-timing test-pins
 
 # RELEASE EDGE
 # Each local reset release forced one clk edge early and late on RTL; the south strip five edges late must fail.
@@ -73,3 +73,37 @@ test-maps:
 # FLAT TIMING
 flat-timing:
 	TOP_DIR=$(SIGNOFF_OUT)/chdec_cluster PART_DIR=$(SIGNOFF_OUT)/chdec_core tests/flat/flat_timing.sh
+
+# RESET REGIONS
+# The flat timing check's reset query must pass on the final netlists and fail on each copy with one clear
+# pin moved, naming that pin alone (in all four cores for the partition's copy).
+RESETS_TOP ?= $(SIGNOFF_OUT)/chdec_cluster/layout/final.v
+RESETS_PART ?= $(SIGNOFF_OUT)/chdec_core/layout/final.v
+RESETS_CASE := build/checks/resets_case
+
+test-reset-regions:
+	rm -rf $(RESETS_CASE)
+	mkdir -p $(RESETS_CASE)
+	CHECKS=resets TOP_NETLIST=$(RESETS_TOP) PART_NETLIST=$(RESETS_PART) OUT=$(RESETS_CASE)/good \
+	  tests/flat/flat_timing.sh > $(RESETS_CASE)/good.log || { cat $(RESETS_CASE)/good.log; exit 1; }
+	@tail -1 $(RESETS_CASE)/good.log
+	TOP_NETLIST=$(RESETS_TOP) PART_NETLIST=$(RESETS_PART) OUT=$(RESETS_CASE) \
+	  sta -no_init -no_splash -exit tests/cases/reset_regions_bad.tcl > $(RESETS_CASE)/faults.log 2>&1
+	@grep '^FAULT ' $(RESETS_CASE)/faults.log
+	@[ "$$(grep -c '^FAULT ' $(RESETS_CASE)/faults.log)" = 4 ] || { tail -5 $(RESETS_CASE)/faults.log; exit 1; }
+	@for fault in core_central south_north tck_west north_rst_n; do \
+	  top=$(RESETS_TOP); part=$(RESETS_PART); count=1; \
+	  if [ $$fault = core_central ]; then part=$(RESETS_CASE)/$$fault.v; count=4; else top=$(RESETS_CASE)/$$fault.v; fi; \
+	  if CHECKS=resets TOP_NETLIST=$$top PART_NETLIST=$$part OUT=$(RESETS_CASE)/$$fault tests/flat/flat_timing.sh \
+	    > $(RESETS_CASE)/$$fault.log; then echo "FAIL: the reset regions passed the $$fault case"; exit 1; fi; \
+	  tail -1 $(RESETS_CASE)/$$fault.log; \
+	  tail -1 $(RESETS_CASE)/$$fault.log | grep -q -E "FAIL: reset regions, $$count faults?," \
+	    || { echo "FAIL: the $$fault case should give $$count faults"; exit 1; }; \
+	done
+	@[ "$$(grep -c -x -E 'u_core[0-3]/\S+ reaches u_rst_sync, expected u_core[0-3]/u_rst_sync' \
+	  $(RESETS_CASE)/core_central/resets.failed)" = 4 ]
+	@grep -q -x -E 'u_seq/\S+ reaches u_north_rst_sync, expected u_south_rst_sync' $(RESETS_CASE)/south_north/resets.failed
+	@grep -q -x -E 'u_test/u_tap/\S+ reaches u_west_rst_sync, expected trst_n' $(RESETS_CASE)/tck_west/resets.failed
+	@grep -q -x -E 'u_loader/\S+ reaches rst_n without a synchroniser, expected u_north_rst_sync' \
+	  $(RESETS_CASE)/north_rst_n/resets.failed
+	@echo "the reset regions fail on each faulty case as they should"

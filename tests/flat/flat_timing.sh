@@ -23,19 +23,75 @@ sdc=${SDC:-constraints/$top.sdc}
 read -r -a modes <<< "${MODES:-func shift mbist}"
 read -r -a corners <<< "${CORNERS:-slow_1p08V_125C fast_1p32V_m40C}"
 read -r -a srams <<< "${SRAMS-RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}"
+read -r -a checks <<< "${CHECKS:-resets timing}"
 
 command -v sta >/dev/null || fail "sta not found"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in "$top_netlist" "$part_netlist" "$sdc"; do
+[ "${#checks[@]}" -gt 0 ] || fail "CHECKS names nothing"
+for check in "${checks[@]}"; do
+  [ "$check" = resets ] || [ "$check" = timing ] || fail "unknown check $check, expected resets or timing"
+done
+for file in "$top_netlist" "$part_netlist"; do
   [ -s "$file" ] || fail "missing $file"
 done
+mkdir -p "$out"
+
+# LIBRARIES
+corner_libraries() {
+  case $1 in
+    slow*) role=slow sram_corner=slow_1p08V_125C ;;
+    fast*) role=fast sram_corner=fast_1p32V_m55C ;;
+    typ*) role=typical sram_corner=typ_1p20V_25C ;;
+    *) fail "corner $1 is neither slow, typical nor fast" ;;
+  esac
+  libs=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$1.lib")
+  for name in "${srams[@]}"; do
+    libs+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_$sram_corner.lib")
+  done
+  for file in "${libs[@]}"; do
+    [ -s "$file" ] || fail "missing $file"
+  done
+}
+
+# RESET REGIONS
+# The clear pins are traced to their synchronisers in a session of their own, because the trace needs neither
+# parasitics nor a mode.
+if [[ " ${checks[*]} " == *" resets "* ]]; then
+  corner_libraries "${corners[0]}"
+  log=$out/resets.log
+  status=0
+  LIBS="${libs[*]}" TOP=$top PART=$part TOP_NETLIST=$top_netlist PART_NETLIST=$part_netlist REPORT=$out/resets \
+    timeout "$limit" sta -no_init -no_splash -exit tests/flat/reset_regions.tcl > "$log" 2>&1 || status=$?
+  [ "$status" -ne 124 ] || fail "resets: time-out after $limit s"
+  grep -q '^RESETS DONE$' "$log" || fail "resets: the session stopped ($(grep -m1 -i error "$log")), see $log"
+  regions=$(sed -n 's/^RESETS REGION \(\S\+\) \(\S\+\) \([0-9]\+\) \([0-9]\+\)$/\1 \2 \3 \4/p' "$log")
+  failed=$(sed -n 's/^RESETS FAILED \([0-9]\+\)$/\1/p' "$log")
+  outside=$(sed -n 's/^RESETS TIED OUTSIDE \([0-9]\+\)$/\1/p' "$log")
+  [ -n "$regions" ] && [ -n "$failed" ] && [ -n "$outside" ] || fail "resets: unparsed report, see $log"
+  while read -r region source count tied; do
+    echo "resets: region $region, $count clear pins from $source, $tied tied off"
+  done <<< "$regions"
+  echo "resets: $outside clear pins tied off outside the regions"
+  if [ "$failed" -gt 0 ]; then
+    head -20 "$out/resets.failed" | sed 's/^/resets: /'
+    noun=faults
+    [ "$failed" -ne 1 ] || noun=fault
+    fail "reset regions, $failed $noun, see $out/resets.failed"
+  fi
+fi
+if [[ " ${checks[*]} " != *" timing "* ]]; then
+  echo "CHECK flat-timing PASS, ${checks[*]} only"
+  exit 0
+fi
+
+# TIMING INPUTS
+[ -s "$sdc" ] || fail "missing $sdc"
 for corner in "${corners[@]}"; do
   for file in "$top_dir/parasitics/$corner.spef" "$part_dir/parasitics/$corner.spef"; do
     [ -s "$file" ] || fail "missing $file"
   done
 done
-mkdir -p "$out"
 
 # PARASITICS
 # Where a flat layout's names hold a slash, sign-off writes the divider as |. The netlist read here keeps such a
@@ -65,19 +121,7 @@ worst_setup=""
 worst_hold=""
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
-    case $corner in
-      slow*) role=slow sram_corner=slow_1p08V_125C ;;
-      fast*) role=fast sram_corner=fast_1p32V_m55C ;;
-      typ*) role=typical sram_corner=typ_1p20V_25C ;;
-      *) fail "corner $corner is neither slow, typical nor fast" ;;
-    esac
-    libs=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib")
-    for name in "${srams[@]}"; do
-      libs+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${name}_$sram_corner.lib")
-    done
-    for file in "${libs[@]}"; do
-      [ -s "$file" ] || fail "missing $file"
-    done
+    corner_libraries "$corner"
 
     # PORT REFERENCE
     # Port budgets count from the top's own reference register, the one sign-off chose for this mode and
