@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_cluster/5_droute.odb
 source flow/libraries.tcl
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_cluster/3_place.odb
 source flow/libraries.tcl
 source flow/regions.tcl

@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_cluster/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count 8
 read_db build/flow/chdec_cluster/2_floorplan.odb
 source flow/libraries.tcl
 read_sdc constraints/chdec_cluster.sdc
