@@ -226,8 +226,11 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
      - minor
      - One local synchroniser for all of the test logic's ``clk`` side, ``u_qpp`` in the south strip and the
        chain-end flops at the west end. The plan lists every instance by region.
-     - a netlist query in the flat timing check that traces every clear pin to exactly one of the eight
-       synchronisers
+     - the flat timing check's reset query (``tests/flat/reset_regions.tcl``), which traces every clear pin
+       of the linked netlists to exactly its region's synchroniser, and ``make test-reset-regions``, which
+       runs it on four copies with one clear pin moved, each of which must fail. Run on partition run T10's
+       final netlist with top run Z7's routed netlist before its ECO: every clear pin on its region's
+       synchroniser. Not yet run on the top's final netlist
    * - 28
      - ``rst_n`` clears the ``clk`` side's acknowledge and status snapshot at once, while the TAP side may
        still see the acknowledge for two ``tck`` edges. The status can be taken while it is cleared, and a
