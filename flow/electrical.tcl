@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count [dict get {chdec_core 4 chdec_cluster 8} $::env(LEVEL)]
 set level $::env(LEVEL)
 read_db build/flow/$level/5_eco.odb
 source flow/libraries.tcl

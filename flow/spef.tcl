@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count [dict get {chdec_core 4 chdec_cluster 8} $::env(LEVEL)]
 set level $::env(LEVEL)
 set stage 5_route
 if {[info exists ::env(SPEF_STAGE)]} {
