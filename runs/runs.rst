@@ -520,7 +520,8 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 
 
    * - core T10, again
-     - release 1.0's flow from an empty build folder; GDS; whole sign-off: SIGNOFF PASS
+     - release 1.0's flow from an empty build folder, on both release 1.0.1 builds; GDS; whole sign-off:
+       SIGNOFF PASS each time
      - +0.017 (sign-off)
      - 0.00 (sign-off)
      - +0.075 (sign-off)
@@ -529,15 +530,16 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 76.6%
      - 839,603
    * - top Z7
-     - release 1.0's flow at eight threads a top stage on the mended MBIST command order, on partition run
-       T10; routed; stopped in the ECO's antenna rounds when the session landed
-     - +0.57 (global route), -0.57 (ECO, before repair)
-     - 0.00 (global route)
-     - -0.18 (global route), -0.31 (ECO, before repair)
+     - release 1.0's flow on the mended MBIST command order, on partition run T10, with the closing ECO
+       (clock group repeaters on two south groups, tie split, one driver sized, four hold buffers); GDS;
+       whole sign-off: SIGNOFF PASS
+     - +1.040 (sign-off)
+     - 0.00 (sign-off)
+     - +0.047 (sign-off)
      - 0
-     - router 0 before the ECO
-     - 
-     - 
+     - router 0; DRC 0; LVS clean; antenna 0
+     - 70% of the strips
+     - 392,814
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -550,7 +552,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree), ``core_route_1_1.rst`` (release 1.1's partition runs H and I and probes T, L, S, U, V and X), ``release_1_1_plan.rst`` (release 1.1's outline plan), ``release_1_0_1.rst`` (partition run T10 built again and top run Z7 on the mended MBIST command order). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree), ``core_route_1_1.rst`` (release 1.1's partition runs H and I and probes T, L, S, U, V and X), ``release_1_1_plan.rst`` (release 1.1's outline plan), ``release_1_0_1.rst`` (the release 1.0.1 run: partition run T10 built again and top run Z7 on the mended MBIST command order). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.

@@ -2,19 +2,19 @@ name,figure,value
 chdec_cluster,bench_block_cycles,6424
 chdec_cluster,bench_workload_from_ns,80015
 chdec_cluster,bench_workload_to_ns,272735
-chdec_cluster,cell_area_um2,392308
+chdec_cluster,cell_area_um2,392814
 chdec_cluster,core_area_um2,1.27902e+07
 chdec_cluster,die_area_um2,1.28476e+07
-chdec_cluster,excepted_endpoints,782
+chdec_cluster,excepted_endpoints,806
 chdec_cluster,exceptions,14
-chdec_cluster,hold_slack_ns,0.028902
+chdec_cluster,hold_slack_ns,0.046714
 chdec_cluster,max_delays_ns,10
 chdec_cluster,period_ns,10
-chdec_cluster,power_mw,281.804
-chdec_cluster,setup_slack_ns,0.13866
-chdec_cluster,synth_cells,16239
-chdec_cluster,timed_endpoints,27010
-chdec_cluster,wire_length_um,3.93435e+06
+chdec_cluster,power_mw,281.297
+chdec_cluster,setup_slack_ns,1.0396
+chdec_cluster,synth_cells,16227
+chdec_cluster,timed_endpoints,27067
+chdec_cluster,wire_length_um,3.94176e+06
 chdec_core,bench_block_cycles,6424
 chdec_core,bench_workload_from_ns,80015
 chdec_core,bench_workload_to_ns,272735
