@@ -185,7 +185,9 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
      - flat timing of the seven arcs, recovery and removal in ``func`` and ``mbist`` at both corners;
        ``make release-edge`` (``tests/release_edge``), each local release forced one edge early and one
        edge late on RTL with a configuration beat from the first cycle and an MBIST start in flight, 15 of
-       15 cases passing; the final netlists are not run there
+       15 cases passing. The forced release is not run on the final netlists, so a netlist's behaviour under
+       a release one edge off is not covered: the bench forces and reads RTL signals by hierarchical names
+       that the flat netlists do not keep. Flat timing shows on those netlists that no release arc misses
    * - 24
      - The gate-level run of the top draws every register at random at time 0 and simulates the partition
        as its RTL, which resets on a falling edge. A partition synchroniser whose second stage is drawn at 0
@@ -228,9 +230,9 @@ are named by their plusargs (``signoff run signoff/chdec_cluster.toml --only ben
        chain-end flops at the west end. The plan lists every instance by region.
      - the flat timing check's reset query (``tests/flat/reset_regions.tcl``), which traces every clear pin
        of the linked netlists to exactly its region's synchroniser, and ``make test-reset-regions``, which
-       runs it on four copies with one clear pin moved, each of which must fail. Run on partition run T10's
-       final netlist with top run Z7's routed netlist before its ECO: every clear pin on its region's
-       synchroniser. Not yet run on the top's final netlist
+       runs it on four copies with one clear pin moved, each of which must fail. On the final netlists of
+       partition run T10 and top run Z7 (release 1.0.1 run): every one of 4,138 clear pins on its region's
+       synchroniser, and each faulty copy fails
    * - 28
      - ``rst_n`` clears the ``clk`` side's acknowledge and status snapshot at once, while the TAP side may
        still see the acknowledge for two ``tck`` edges. The status can be taken while it is cleared, and a

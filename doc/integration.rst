@@ -15,7 +15,7 @@ Placement and pins
   on it.
 
 The outline is 7,603.68 x 1,689.66 um. The pin positions below are those of the release's database (top
-run Z6), as ``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the full list, one row a pin, as
+run Z7, release 1.0.1), as ``flow/handoff/pins.tcl`` lists them (``make handoff`` writes the full list, one row a pin, as
 ``chdec_cluster_pins.csv``). Positions are pin centres from the outline's lower left corner.
 
 .. list-table::
@@ -84,9 +84,9 @@ Supply
   1.0%, so the block as a whole stays within 2% at 1.25 times that power. The chip's own drop to the taps
   comes on top.
 
-The tap currents below are sign-off's static solution at the workload's power (281.8 mW at the typical
-corner, release run), with every tap held at the supply, as ``make maps`` reads them (the ``tap current``
-rows of ``worst.csv``). Each rail carries 235.0 mA, and the VDD and VSS taps of a strap stand 14 um apart
+The tap currents below are sign-off's static solution at the workload's power (281.3 mW at the typical
+corner, release 1.0.1 run), with every tap held at the supply, as ``make maps`` reads them (the ``tap current``
+rows of ``worst.csv``). Each rail carries 234.2 mA, and the VDD and VSS taps of a strap stand 14 um apart
 at y = 844.8 um.
 
 .. list-table::
@@ -96,20 +96,20 @@ at y = 844.8 um.
      - VDD (mA)
      - VSS (mA)
    * - x 385 to 404 (west end)
-     - 9.99
-     - 48.81
+     - 10.02
+     - 48.94
    * - x 2,086 to 2,108
-     - 58.18
+     - 58.31
      - 57.52
    * - x 3,791 to 3,813 (middle)
-     - 59.37
-     - 59.67
+     - 59.32
+     - 59.48
    * - x 5,496 to 5,518
-     - 58.19
-     - 59.33
+     - 57.95
+     - 59.01
    * - x 7,200 to 7,218 (east end)
-     - 49.10
-     - 9.52
+     - 48.80
+     - 9.47
 
 The three inner taps of each rail carry about a quarter of its current each, the east VDD tap and the west
 VSS tap about a fifth, and the west VDD tap and the east VSS tap about a twentieth. We have not traced why
@@ -155,8 +155,8 @@ Test
 
 - Scan: 21 chains of muxed-D flops, chains 0 to 15 through the four cores, 16 to 19 in the top's ``clk``
   domain and 20 in its ``tck`` domain. Shift runs at 25 MHz with ``test_mode`` and ``scan_en`` high. The
-  lengths below are those that ``make scan-shift`` shifted through top run Z5's final netlist with partition
-  run T10's (26,797 scan flops, all on chains).
+  lengths below are those that ``make scan-shift`` shifted through top run Z7's final netlist with partition
+  run T10's (26,804 scan flops, all on chains; release 1.0.1 run).
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +171,12 @@ Test
      - as the length
    * - 16 to 19
      - ``clk``
-     - 658, 674, 674, 674
+     - 658, 676, 676, 673
      - as the length
    * - 20
      - ``tck``
-     - 97
-     - 96
+     - 101
+     - 100
 
 - ``rst_n`` and ``trst_n`` must both be asserted after power-up. ``test_mode`` may change only while
   ``rst_n`` is low, and ``rst_n`` must then stay low for at least its minimum length, because scan leaves
@@ -208,7 +208,7 @@ BIST, gives the fields):
      - 1111 and every other code
      - 1 bit
 
-The MBIST procedure, as ``tests/mbist`` runs it on both final netlists (release run):
+The MBIST procedure, as ``tests/mbist`` runs it on both final netlists (release 1.0.1 run):
 
 1. Hold ``rst_n`` low for at least 10 ``clk`` cycles with ``clk`` running, release it, and hold ``trst_n``
    low for at least 2 ``tck`` cycles. Five TMS highs can take the place of ``trst_n`` only once ``trst_n``
@@ -265,9 +265,9 @@ the cluster's five taps of each rail.
 What stays open
 ===============
 
-Both levels are signed off at release 1.0 and nothing is pending. What the chip team should know:
+Both levels are signed off at release 1.0.1 and nothing is pending. What the chip team should know:
 
-- Margins are thin in places: hold +0.029 ns at the fast corner inside the cluster's MBIST controller,
+- Margins are thin in places: hold +0.047 ns at the fast corner inside the cluster's test logic,
   setup +0.017 ns inside the partition, and the partition's SRAM pins within 2% of their slew and load
   limits.
 - The cluster's DRC leaves out the kit's extra rules, as a release run of a design this size does, and takes

@@ -9,8 +9,8 @@ Mutants that survive
 ====================
 
 The top's sign-off run of release 1.0 caught 29 of 30 mutants of its whole draw (2 more proved equivalent,
-1 set aside) and 17 of 20 in control logic (2 set aside), against bars of 85% and 70%. On release 1.0.1's
-RTL, CI's mutant run (commit 8d8d0e0) caught the same 29 and 17, with the same four survivors. The survivors:
+1 set aside) and 17 of 20 in control logic (2 set aside), against bars of 85% and 70%. The top's sign-off
+run of release 1.0.1 (commit 49d02ca) caught the same 29 and 17, with the same four survivors. The survivors:
 
 - ``u_test.u_mbist.bist_addr`` never reset (2) and ``u_qpp.pending`` stuck at 1 (106) were proved equivalent
   at the outputs by SymbiYosys on earlier runs of the same RTL.
