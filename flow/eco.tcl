@@ -2,6 +2,7 @@ set_thread_count [dict get {chdec_core 4 chdec_cluster 8} $::env(LEVEL)]
 set level $::env(LEVEL)
 read_db build/flow/$level/5_route.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -118,6 +119,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Diodes for macro pins whose nets the edits split
+macro_diodes::insert_inputs macro_diode PLACED
+macro_diodes::insert_loads macro_diode
 # New cells first stay within 100 um of where the repair put them: on run T3 a hold buffer went 347 um away
 # with its wires. Where the rows there are full (DPL-0036), the longer reach follows.
 join_regions
@@ -135,6 +139,8 @@ if {[catch {check_placement -verbose} message]} {
   detailed_placement -max_displacement {2000 200}
   check_placement -verbose
 }
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 
 # TOUCHED NETS
 # Wires of every net whose pins changed are removed, so that the router draws them afresh.

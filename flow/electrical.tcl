@@ -2,6 +2,7 @@ set_thread_count [dict get {chdec_core 4 chdec_cluster 8} $::env(LEVEL)]
 set level $::env(LEVEL)
 read_db build/flow/$level/5_eco.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
@@ -287,6 +288,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Diodes for macro pins whose nets the edits split
+macro_diodes::insert_inputs macro_diode PLACED
+macro_diodes::insert_loads macro_diode
 join_regions
 # The placement keeps the channels under the a priori memories free of cells, save the five rows next to
 # their pins, and those rows are full: on run T7 a new buffer went 304 um from its SRAM pin, and freeing
@@ -304,6 +308,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 
 # TOUCHED NETS
 # Wires of every net whose pins changed go, so that the router draws them afresh.

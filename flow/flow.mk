@@ -51,7 +51,7 @@ $(FLOW_CORE)/2_pdn.odb: $(FLOW_CORE)/2_pdn.key
 	$(call openroad_stage,flow/chdec_core/pdn.tcl,$(FLOW_CORE)/2_pdn.log)
 
 # PARTITION PLACEMENT
-$(FLOW_CORE)/3_place.key: flow/chdec_core/place.tcl flow/scan_chains.tcl flow/libraries.tcl \
+$(FLOW_CORE)/3_place.key: flow/macro_diodes.tcl flow/chdec_core/place.tcl flow/scan_chains.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc $(FLOW_CORE)/2_pdn.odb
 
 $(FLOW_CORE)/3_place.odb: $(FLOW_CORE)/3_place.key
@@ -64,7 +64,7 @@ $(FLOW_CORE)/4_cts.odb: $(FLOW_CORE)/4_cts.key
 	$(call openroad_stage,flow/chdec_core/cts.tcl,$(FLOW_CORE)/4_cts.log)
 
 # PARTITION ROUTING
-$(FLOW_CORE)/5_global_route.key: flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
+$(FLOW_CORE)/5_global_route.key: flow/macro_diodes.tcl flow/chdec_core/global_route.tcl flow/libraries.tcl constraints/chdec_core.sdc \
   $(FLOW_CORE)/4_cts.odb
 
 $(FLOW_CORE)/5_global_route.odb: $(FLOW_CORE)/5_global_route.key
@@ -84,7 +84,7 @@ $(FLOW_CORE)/5_route.spef: export LEVEL = chdec_core
 $(FLOW_CORE)/5_route.spef: $(FLOW_CORE)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CORE)/5_spef.log)
 
-$(FLOW_CORE)/5_eco.key: flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CORE)/5_eco.key: flow/macro_diodes.tcl flow/eco.tcl flow/chdec_core/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_core.sdc   $(FLOW_CORE)/5_route.odb $(FLOW_CORE)/5_route.spef
 
 $(FLOW_CORE)/5_eco.odb: export LEVEL = chdec_core
@@ -93,7 +93,7 @@ $(FLOW_CORE)/5_eco.odb: $(FLOW_CORE)/5_eco.key
 
 # PARTITION ELECTRICAL REPAIR
 # The pins left over their slew or capacitance limit on the ECO's extracted wires get one cell each.
-$(FLOW_CORE)/5_fix.key: flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CORE)/5_fix.key: flow/macro_diodes.tcl flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
   flow/chdec_core/eco_settings.tcl constraints/chdec_core.sdc $(FLOW_CORE)/5_eco.odb
 
 $(FLOW_CORE)/5_fix.odb: export LEVEL = chdec_core
@@ -251,7 +251,7 @@ $(FLOW_CLUSTER)/2_pdn.key: flow/chdec_cluster/pdn.tcl flow/grid.tcl flow/librari
 $(FLOW_CLUSTER)/2_pdn.odb: $(FLOW_CLUSTER)/2_pdn.key
 	$(call openroad_stage,flow/chdec_cluster/pdn.tcl,$(FLOW_CLUSTER)/2_pdn.log)
 
-$(FLOW_CLUSTER)/3_place.key: flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl \
+$(FLOW_CLUSTER)/3_place.key: flow/macro_diodes.tcl flow/chdec_cluster/place.tcl flow/chdec_cluster/scan_chains.tcl \
   flow/chdec_cluster/feedthrough.tcl flow/ties.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/2_pdn.odb
 
@@ -279,7 +279,7 @@ $(FLOW_CLUSTER)/4_cts.key: flow/chdec_cluster/cts.tcl flow/chdec_cluster/clock_t
 $(FLOW_CLUSTER)/4_cts.odb: $(FLOW_CLUSTER)/4_cts.key
 	$(call openroad_stage,flow/chdec_cluster/cts.tcl,$(FLOW_CLUSTER)/4_cts.log)
 
-$(FLOW_CLUSTER)/5_global_route.key: flow/chdec_cluster/global_route.tcl flow/regions.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
+$(FLOW_CLUSTER)/5_global_route.key: flow/macro_diodes.tcl flow/chdec_cluster/global_route.tcl flow/regions.tcl flow/libraries.tcl constraints/chdec_cluster.sdc \
   $(FLOW_CLUSTER)/4_cts.odb
 
 $(FLOW_CLUSTER)/5_global_route.odb: $(FLOW_CLUSTER)/5_global_route.key
@@ -304,7 +304,7 @@ $(FLOW_CLUSTER)/5_route.spef: export LEVEL = chdec_cluster
 $(FLOW_CLUSTER)/5_route.spef: $(FLOW_CLUSTER)/5_route.odb flow/spef.tcl
 	$(call openroad_stage,flow/spef.tcl,$(FLOW_CLUSTER)/5_spef.log)
 
-$(FLOW_CLUSTER)/5_eco.key: flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CLUSTER)/5_eco.key: flow/macro_diodes.tcl flow/eco.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl flow/libraries.tcl \
   constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_route.odb $(FLOW_CLUSTER)/5_route.spef
 
 $(FLOW_CLUSTER)/5_eco.odb: export LEVEL = chdec_cluster
@@ -313,7 +313,7 @@ $(FLOW_CLUSTER)/5_eco.odb: $(FLOW_CLUSTER)/5_eco.key
 
 # TOP DATABASE AND GDS
 # TOP ELECTRICAL REPAIR
-$(FLOW_CLUSTER)/5_fix.key: flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
+$(FLOW_CLUSTER)/5_fix.key: flow/macro_diodes.tcl flow/electrical.tcl flow/spef.tcl flow/regions.tcl flow/libraries.tcl \
   flow/chdec_cluster/eco_settings.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_eco.odb
 
 $(FLOW_CLUSTER)/5_fix.odb: export LEVEL = chdec_cluster
@@ -321,7 +321,7 @@ $(FLOW_CLUSTER)/5_fix.odb: $(FLOW_CLUSTER)/5_fix.key
 	$(call openroad_stage,flow/electrical.tcl,$(FLOW_CLUSTER)/5_fix.log)
 
 # TOP CLOSING ECO
-$(FLOW_CLUSTER)/5_close.key: flow/chdec_cluster/close.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl \
+$(FLOW_CLUSTER)/5_close.key: flow/macro_diodes.tcl flow/chdec_cluster/close.tcl flow/chdec_cluster/eco_settings.tcl flow/regions.tcl \
   flow/libraries.tcl constraints/chdec_cluster.sdc $(FLOW_CLUSTER)/5_fix.odb
 
 $(FLOW_CLUSTER)/5_close.odb: $(FLOW_CLUSTER)/5_close.key

@@ -1,6 +1,7 @@
 set_thread_count 8
 read_db build/flow/chdec_cluster/5_fix.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_cluster.sdc
@@ -305,6 +306,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Diodes for macro pins whose nets the edits split
+macro_diodes::insert_inputs macro_diode PLACED
+macro_diodes::insert_loads macro_diode
 join_regions
 if {[catch {detailed_placement -max_displacement {200 25}} message]} {
   puts "legalisation within 100 um stopped: $message"
@@ -318,6 +322,8 @@ if {[catch {check_placement -verbose} message]} {
   detailed_placement -max_displacement {2000 200}
   check_placement -verbose
 }
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 
 # TOUCHED NETS
 set touched 0

@@ -1,6 +1,7 @@
 set_thread_count 8
 read_db build/flow/chdec_cluster/4_cts.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 source flow/regions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_cluster.sdc
@@ -39,8 +40,13 @@ estimate_parasitics -global_routing
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
+# Diodes for macro pins whose nets the repairs split
+macro_diodes::insert_inputs macro_diode PLACED
+macro_diodes::insert_loads macro_diode
 join_regions
 detailed_placement
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_cluster/5_global_route_repair_congestion.rpt
 

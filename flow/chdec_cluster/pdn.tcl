@@ -239,6 +239,30 @@ define_pdn_grid -name joins -existing
 add_pdn_connect -grid joins -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
+# NO TOP VIAS OVER THE PARTITIONS
+# The joins grid also puts 2 x 4 um TopVia1 arrays where the bridges cross the partitions' Metal5 edge pins,
+# on the partitions' own vias there but off their cut grid: the merged cuts broke TopVia1 width and space
+# (TV1.a, TV1.b) in the GDS, which the abstracts do not show. The bridges and stubs join the partitions' pins
+# on their own layers, so every top via inside a partition's outline goes.
+set over_cores 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      foreach inst $cores {
+        set box [$inst getBBox]
+        if {[$sbox xMax] > [$box xMin] && [$sbox xMin] < [$box xMax] && [$sbox yMax] > [$box yMin] &&
+            [$sbox yMin] < [$box yMax]} {
+          odb::dbSBox_destroy $sbox
+          incr over_cores
+          break
+        }
+      }
+    }
+  }
+}
+puts "top vias removed over the partitions: $over_cores"
+
 # SUPPLY TAPS
 # Five TopMetal1 pins a rail, 20 um high, at mid height on the tap straps.
 set tap_half [expr {10 * $dbu}]

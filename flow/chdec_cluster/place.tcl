@@ -1,6 +1,7 @@
 set_thread_count 8
 read_db build/flow/chdec_cluster/2_pdn.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 source flow/regions.tcl
 read_sdc constraints/chdec_cluster.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -30,6 +31,10 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   }
 }
 puts "channel mouth blockages: [llength [$block getBlockages]]"
+
+# PARTITION INPUT DIODES
+# Held in the rows outside the partitions' pin edges before the placer fills them.
+macro_diodes::insert_inputs macro_diode
 
 # GLOBAL PLACEMENT
 # The strips hold few cells for their area, which the crossbars' wires set, so the density target keeps
@@ -233,8 +238,11 @@ repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 source flow/chdec_cluster/feedthrough.tcl
 
 # LEGALISATION
+macro_diodes::insert_loads macro_diode
 join_regions
 detailed_placement
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 optimize_mirroring
 check_placement -verbose
 global_connect

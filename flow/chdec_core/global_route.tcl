@@ -1,6 +1,7 @@
 set_thread_count 4
 read_db build/flow/chdec_core/4_cts.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 set ::clock_tree_built 1
 read_sdc constraints/chdec_core.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -33,7 +34,12 @@ estimate_parasitics -global_routing
 # pass legalises the whole block again and takes too long.
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 global_route -start_incremental
+# Diodes for macro pins whose nets the repairs split
+macro_diodes::insert_inputs macro_diode PLACED
+macro_diodes::insert_loads macro_diode
 detailed_placement -max_displacement {2000 200}
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/flow/chdec_core/5_global_route_repair_congestion.rpt
 

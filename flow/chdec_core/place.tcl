@@ -1,6 +1,7 @@
 set_thread_count 4
 read_db build/flow/chdec_core/2_pdn.odb
 source flow/libraries.tcl
+source flow/macro_diodes.tcl
 read_sdc constraints/chdec_core.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -19,6 +20,11 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] $band_bottom
   }
 }
+
+# MEMORY INPUT DIODES
+# Held in the rows under the memories' pin rows before the placer fills them.
+macro_diodes::insert_inputs macro_diode
+
 global_placement -timing_driven -routability_driven -density 0.60
 write_db build/flow/chdec_core/3_1_global_place.odb
 
@@ -93,7 +99,10 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 
 # LEGALISATION
+macro_diodes::insert_loads macro_diode
 detailed_placement
+macro_diodes::prune macro_diode
+macro_diodes::report macro_diode
 optimize_mirroring
 check_placement -verbose
 global_connect
