@@ -5,7 +5,8 @@
 # the macro's nearer edge, held there before global placement, and each cell input that a macro output
 # drives gets one beside the cell. A pin whose net already has a diode within reach keeps it, so that a later
 # stage adds only what its edits took away. Nets between macros alone (the neighbour wires across a channel)
-# take none: the channels have no rows, and the diode's wire would climb to the nearest strip.
+# take none: the channels have no rows, and the diode's wire would climb to the nearest strip. Nor do clock
+# pins, whose nets the tree builder and the clock repeaters own.
 namespace eval macro_diodes {
   variable reach_um 20.0
   variable rows_out 3
@@ -17,6 +18,16 @@ proc macro_diodes::master {} {
 
 proc macro_diodes::is_diode {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# Clock pins take no diode: the tree builder stops on a cell without an output on a macro's clock net
+# (signal 11 in its latency balancing). The memories' LEFs give their clocks USE SIGNAL, so names tell.
+proc macro_diodes::is_clock {iterm} {
+  if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+    return 1
+  }
+  set name [[$iterm getMTerm] getName]
+  return [expr {[string match *_CLK $name] || $name in {clk tck}}]
 }
 
 # Nets with a cell or a port on them
@@ -80,7 +91,7 @@ proc macro_diodes::insert_inputs {prefix {status FIRM}} {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || ![crosses $net]} continue
+      if {$net eq "NULL" || ![$iterm isInputSignal] || ![crosses $net] || [is_clock $iterm]} continue
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -147,7 +158,7 @@ proc macro_diodes::insert_loads {prefix} {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [is_clock $iterm]} continue
       foreach load [$net getITerms] {
         set cell [$load getInst]
         if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_diode $cell]} continue
