@@ -30,8 +30,14 @@ proc macro_diodes::is_clock {iterm} {
   return [expr {[string match *_CLK $name] || $name in {clk tck}}]
 }
 
-# Nets with a cell or a port on them
+# Nets with a cell or a port on them. Tie nets take none: the tie's own drain guards them, and the tie
+# split of placement shares their loads out again, diodes and all.
 proc macro_diodes::crosses {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
   if {[llength [$net getBTerms]]} {
     return 1
   }
