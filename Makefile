@@ -60,7 +60,7 @@ signoff:
 	$(STEP) flow-cluster build/signoff/flow-cluster.log $(MAKE) flow-cluster-gds || status=1; \
 	wait $$core; \
 	$(call SIGNOFF_LEVEL_RUN,chdec_cluster); \
-	for check in flat-timing test-reset-regions scan-shift density maps; do \
+	for check in flat-timing test-reset-regions scan-shift density maps kit-drc antenna-strict; do \
 	  $(STEP) $$check build/signoff/$$check.log $(MAKE) $$check || status=1; \
 	done; \
 	$(STEP) scan-in build/signoff/scan-in.log $(MAKE) test-scan-in SCAN_IN_DB=$(FLOW_CORE)/6_final.odb || status=1; \
@@ -84,5 +84,5 @@ handoff:
 
 # CI
 # CI stops the partition at placement, so the top's early run reads the partition's placed views.
-test: model-test test-pins test-maps release-edge flow-core-ci
+test: model-test test-pins test-maps test-kit-drc test-antenna-strict release-edge flow-core-ci
 	$(MAKE) bench mutants signoff-early-cluster CORE_VIEW_STAGE=3_place

@@ -1,7 +1,8 @@
 SIGNOFF_OUT ?= build/signoff
 PYTHON ?= python3
 
-.PHONY: release-edge test-reset-regions reset4 scan-shift density maps test-maps flat-timing test-pins
+.PHONY: release-edge test-reset-regions reset4 scan-shift density maps test-maps flat-timing test-pins \
+  kit-drc test-kit-drc antenna-strict test-antenna-strict
 
 # RELEASE EDGE
 # Each local reset release forced one clk edge early and late on RTL; the south strip five edges late must fail.
@@ -107,3 +108,50 @@ test-reset-regions:
 	@grep -q -x -E 'u_loader/\S+ reaches rst_n without a synchroniser, expected u_north_rst_sync' \
 	  $(RESETS_CASE)/north_rst_n/resets.failed
 	@echo "the reset regions fail on each faulty case as they should"
+
+# KIT DRC AT THE PARTITION EDGES
+# Sign-off's top DRC takes the partitions as black boxes and leaves the kit's extra rules out, so a top shape
+# on a partition's own is judged by neither level. The kit's main and extra rules run on 40 um windows
+# across each partition's west and east edges, where the top's grid joins the partitions' edge pins. A case
+# with two merged TopVia1 cuts must fail.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KIT_DRC_GDS ?= build/flow/chdec_cluster/6_final.gds
+
+kit-drc:
+	$(KLAYOUT_PYTHON) tests/layout/kit_drc.py $(KIT_DRC_GDS) --top chdec_cluster --macro chdec_core \
+	  --jobs 8 --threads 1 --out build/checks/kit_drc
+
+test-kit-drc:
+	rm -rf build/checks/kit_drc_case
+	mkdir -p build/checks/kit_drc_case
+	$(KLAYOUT_PYTHON) tests/cases/tv1_merged_cuts.py build/checks/kit_drc_case/tv1_merged_cuts.gds
+	@if $(KLAYOUT_PYTHON) tests/layout/kit_drc.py build/checks/kit_drc_case/tv1_merged_cuts.gds \
+	  --top tv1_merged_cuts --out build/checks/kit_drc_case > build/checks/kit_drc_case/check.log 2>&1; then \
+	  cat build/checks/kit_drc_case/check.log; echo "FAIL: the kit DRC check passed merged TopVia1 cuts"; exit 1; fi
+	@grep -q '^FAIL tv1_merged_cuts main TV1.a' build/checks/kit_drc_case/check.log || \
+	  { cat build/checks/kit_drc_case/check.log; echo "FAIL: no TV1.a marker on merged TopVia1 cuts"; exit 1; }
+	@echo "the kit DRC check fails on tests/cases/tv1_merged_cuts.py as it should"
+
+# STRICT ANTENNA CHECK
+# Sign-off's antenna check and the kit's deck count a driver or diode that only a higher metal joins, and
+# neither sees the metal and gates inside the macros. The kit's deck, edited so that each layer's sum counts
+# only the diodes joined up to that layer, runs on each level's GDS with the macros' layout in it. A gate
+# under a Metal1 plate must fail.
+ANTENNA_LEVELS ?= chdec_core chdec_cluster
+
+antenna-strict:
+	status=0; for level in $(ANTENNA_LEVELS); do \
+	  $(KLAYOUT_PYTHON) tests/layout/antenna_strict.py build/flow/$$level/6_final.gds --top $$level \
+	    --threads 4 --out build/checks/antenna_strict || status=1; \
+	done; exit $$status
+
+test-antenna-strict:
+	rm -rf build/checks/antenna_case
+	mkdir -p build/checks/antenna_case
+	$(KLAYOUT_PYTHON) tests/cases/antenna_plate.py build/checks/antenna_case/antenna_plate.gds
+	@if $(KLAYOUT_PYTHON) tests/layout/antenna_strict.py build/checks/antenna_case/antenna_plate.gds \
+	  --top antenna_plate --out build/checks/antenna_case > build/checks/antenna_case/check.log 2>&1; then \
+	  cat build/checks/antenna_case/check.log; echo "FAIL: the strict antenna check passed a plate"; exit 1; fi
+	@grep -q '^FAIL antenna_plate Ant.b_Metal1' build/checks/antenna_case/check.log || \
+	  { cat build/checks/antenna_case/check.log; echo "FAIL: no Ant.b_Metal1 marker on the plate"; exit 1; }
+	@echo "the strict antenna check fails on tests/cases/antenna_plate.py as it should"
