@@ -4,9 +4,10 @@
 # GDS while check_antennas passed. Each input pin of a macro gets a diode of its own in the rows just outside
 # the macro's nearer edge, held there before global placement, and each cell input that a macro output
 # drives gets one beside the cell. A pin whose net already has a diode within reach keeps it, so that a later
-# stage adds only what its edits took away. Nets between macros alone (the neighbour wires across a channel)
-# take none: the channels have no rows, and the diode's wire would climb to the nearest strip. Nor do clock
-# pins, whose nets the tree builder and the clock repeaters own.
+# stage adds only what its edits took away, once each diode is back on its pin's net. Nets between macros
+# alone (the neighbour wires across a channel) take none, nor pins on a west or east edge: the channels and
+# ends have no rows, and the diode's wire would climb to the nearest strip. Nor do clock pins, whose nets the
+# tree builder and the clock repeaters own.
 namespace eval macro_diodes {
   variable reach_um 20.0
   variable rows_out 3
@@ -63,7 +64,8 @@ proc macro_diodes::has_near {net x y} {
   return 0
 }
 
-proc macro_diodes::create {prefix net x y status {orient R0}} {
+proc macro_diodes::create {prefix iterm x y status {orient R0}} {
+  set net [$iterm getNet]
   set block [ord::get_db_block]
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} {
@@ -74,13 +76,47 @@ proc macro_diodes::create {prefix net x y status {orient R0}} {
   $inst setLocation $x $y
   $inst setPlacementStatus $status
   [$inst findITerm A] connect $net
+  odb::dbStringProperty_create $inst macro_diode_inst [[$iterm getInst] getName]
+  odb::dbStringProperty_create $inst macro_diode_pin [[$iterm getMTerm] getName]
   return $inst
+}
+
+# A repair that buffers a guarded net leaves the diode on the driver's side: each diode goes back to the net
+# of the pin that it was made for.
+proc macro_diodes::rejoin {prefix} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} continue
+    set owner [odb::dbStringProperty_find $inst macro_diode_inst]
+    set pin [odb::dbStringProperty_find $inst macro_diode_pin]
+    if {$owner eq "NULL" || $pin eq "NULL"} continue
+    set cell [$block findInst [$owner getValue]]
+    if {$cell eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr moved
+      continue
+    }
+    set net [[$cell findITerm [$pin getValue]] getNet]
+    set terminal [$inst findITerm A]
+    if {$net eq "NULL"} {
+      odb::dbInst_destroy $inst
+      incr moved
+    } elseif {[$terminal getNet] ne $net} {
+      $terminal disconnect
+      $terminal connect $net
+      incr moved
+    }
+  }
+  puts "macro diodes moved back to their pins' nets: $moved"
+  return $moved
 }
 
 # Input pins of the macros: a slot in the first rows outside the nearer south or north edge, held FIRM
 # before global placement. Later stages give PLACED, for the legaliser. A pin with no slot within reach gets
 # a PLACED diode at the pin.
 proc macro_diodes::insert_inputs {prefix {status FIRM}} {
+  rejoin $prefix
   variable reach_um
   variable rows_out
   set block [ord::get_db_block]
@@ -101,6 +137,8 @@ proc macro_diodes::insert_inputs {prefix {status FIRM}} {
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      # Pins on the west and east edges face a channel or an end, which have no rows
+      if {min($x - [$box xMin], [$box xMax] - $x) < min($y - [$box yMin], [$box yMax] - $y)} continue
       set south [expr {$y - [$box yMin] <= [$box yMax] - $y}]
       if {[has_near $net $x [expr {$south ? [$box yMin] : [$box yMax]}]]} continue
       # Rows outside the edge, nearest first
@@ -137,7 +175,7 @@ proc macro_diodes::insert_inputs {prefix {status FIRM}} {
             for {set s $sx} {$s < $sx + $width} {incr s $site} {
               set taken($ry,$s) 1
             }
-            create $prefix $net $sx $ry $status [$row getOrient]
+            create $prefix $iterm $sx $ry $status [$row getOrient]
             set placed 1
             break
           }
@@ -147,7 +185,7 @@ proc macro_diodes::insert_inputs {prefix {status FIRM}} {
       if {$placed} {
         incr held
       } else {
-        create $prefix $net $x [expr {$south ? [$box yMin] : [$box yMax]}] PLACED
+        create $prefix $iterm $x [expr {$south ? [$box yMin] : [$box yMax]}] PLACED
         incr loose
       }
     }
@@ -158,6 +196,7 @@ proc macro_diodes::insert_inputs {prefix {status FIRM}} {
 
 # Cell inputs driven by macro outputs: a PLACED diode at the cell, for the legaliser.
 proc macro_diodes::insert_loads {prefix} {
+  rejoin $prefix
   set block [ord::get_db_block]
   set count 0
   foreach inst [$block getInsts] {
@@ -170,7 +209,7 @@ proc macro_diodes::insert_loads {prefix} {
         if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [is_diode $cell]} continue
         lassign [$cell getLocation] x y
         if {[has_near $net $x $y]} continue
-        create $prefix $net $x $y PLACED
+        create $prefix $load $x $y PLACED
         incr count
       }
     }
