@@ -31,14 +31,9 @@ proc macro_diodes::is_clock {iterm} {
   return [expr {[string match *_CLK $name] || $name in {clk tck}}]
 }
 
-# Nets with a cell or a port on them. Tie nets take none: the tie's own drain guards them, and the tie
-# split of placement shares their loads out again, diodes and all.
+# Nets with a cell or a port on them. Tie nets count too: on release 1.0.1 a partition input on a tie net
+# broke the ratio (781 on Metal3).
 proc macro_diodes::crosses {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
   if {[llength [$net getBTerms]]} {
     return 1
   }

@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isOutputSignal] || [llength [$net getBTerms]] > 0} continue
     set loads {}
     foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
+      # Macro pin diodes follow their pins' new nets later
+      if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
       lassign [[$load getInst] getLocation] x y
       lappend loads [list $load $x $y]
     }
