@@ -31,8 +31,7 @@ proc macro_diodes::is_clock {iterm} {
   return [expr {[string match *_CLK $name] || $name in {clk tck}}]
 }
 
-# Nets with a cell or a port on them. Tie nets count too: on release 1.0.1 a partition input on a tie net
-# broke the ratio (781 on Metal3).
+# Nets with a cell or a port on them, tie nets among them: a tie's wire to a macro pin can be long.
 proc macro_diodes::crosses {net} {
   if {[llength [$net getBTerms]]} {
     return 1
