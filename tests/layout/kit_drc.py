@@ -16,29 +16,28 @@ DECKS = {
 
 
 def windows(layout, top, macro, margin_um):
-    """West and east edges of each placed macro, margin_um either side, the macro's full height."""
+    """West and east edges of each placed macro, west to east, margin_um either side, the macro's height."""
     found = []
     macro_index = layout.cell_by_name(macro) if layout.has_cell(macro) else None
     if macro_index is None:
         sys.exit(f"FAIL: no cell {macro} in the layout")
     dbu = layout.dbu
     margin = int(round(margin_um / dbu))
-    for inst in top.each_inst():
-        if inst.cell_index != macro_index:
-            continue
-        box = inst.bbox()
+    boxes = sorted((inst.bbox() for inst in top.each_inst() if inst.cell_index == macro_index),
+                   key=lambda box: box.left)
+    for index, box in enumerate(boxes):
         for name, x in (("west", box.left), ("east", box.right)):
-            found.append((f"{inst.cell.name}_{len(found) // 2}_{name}",
-                          db.Box(x - margin, box.bottom, x + margin, box.top)))
+            found.append((f"{macro}_{index}_{name}", db.Box(x - margin, box.bottom, x + margin, box.top)))
     if not found:
         sys.exit(f"FAIL: {top.name} places no {macro}")
     return found
 
 
 def clip(layout, top, name, box, out_dir):
-    """One window as a GDS of its own, hierarchy kept."""
+    """One window as a flat GDS of its own, so that every marker is in the top's coordinates."""
     clipped = layout.clip(top.cell_index(), box)
     cell = layout.cell(clipped)
+    cell.flatten(True)
     cell.name = f"win_{name}"
     path = os.path.join(out_dir, f"{name}.gds")
     options = db.SaveLayoutOptions()
@@ -97,8 +96,12 @@ def main():
     parser.add_argument("--edge", type=float, default=2.0)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--decks", default="main,extra")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    decks = args.decks.split(",")
+    if not decks or any(deck not in DECKS for deck in decks):
+        sys.exit(f"FAIL: decks are {', '.join(DECKS)}")
 
     os.makedirs(args.out, exist_ok=True)
     for deck in DECKS.values():
@@ -121,7 +124,7 @@ def main():
     tasks = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, path, cell, box_um in jobs:
-            for deck in DECKS:
+            for deck in decks:
                 report = os.path.join(args.out, f"{name}.{deck}.lyrdb")
                 log = os.path.join(args.out, f"{name}.{deck}.log")
                 if os.path.exists(report):
@@ -141,7 +144,7 @@ def main():
             failed += 1
         if not counts:
             print(f"pass {name} {deck}")
-    print(f"windows {len(jobs)}, decks {len(DECKS)}")
+    print(f"windows {len(jobs)}, decks {', '.join(decks)}")
     if failed:
         print(f"KIT DRC FAIL: {failed} findings")
         sys.exit(1)
