@@ -265,14 +265,21 @@ the cluster's five taps of each rail.
 What stays open
 ===============
 
-Both levels are signed off at release 1.0.1 and nothing is pending. What the chip team should know:
+Both levels passed sign-off at release 1.0.1, but the cluster's GDS breaks the kit's TopVia1 width and space
+rules at the partitions' west and east edges and the antenna rule on 53 nets across the partitions' edges
+(``runs/layout_faults_1_0_1.rst``). Release 1.0.1's GDS is not for integration; the mended flow has not yet
+been built to GDS. What the chip team should know besides:
 
 - Margins are thin in places: hold +0.047 ns at the fast corner inside the cluster's test logic,
   setup +0.017 ns inside the partition, and the partition's SRAM pins within 2% of their slew and load
   limits.
 - The cluster's DRC leaves out the kit's extra rules, as a release run of a design this size does, and takes
-  the partition as a black box judged by its own run; the chip's full-deck DRC over the cluster has not been
+  the partition as a black box judged by its own run; ``make kit-drc`` runs the full deck only on windows
+  across the partitions' west and east edges, and the chip's full-deck DRC over the cluster has not been
   run.
+- The views' antenna areas leave out the wires inside the partition and the SRAMs. A chip route into the
+  cluster's ports meets port buffers, not partition pins, but the chip's own antenna check should count the
+  cluster's GDS, as ``make antenna-strict`` does.
 - The end taps of each rail carry unequal currents (the table above); we have not traced why.
 - The VDD and VSS taps stand at one height, where the chip's two trunks cannot both cross them (Placement
   and pins, Taps at one height).

@@ -108,3 +108,8 @@ Weaknesses found by probes and reading
 - The VDD and VSS taps of each strap stand at one height, where the chip's two TopMetal2 trunks cannot
   both cross them (row 32 of the review table). This is open. The release 1.1 plan
   (``runs/release_1_1_plan.rst``) gives each rail a height of its own.
+- Sign-off's top DRC and antenna check do not look inside the macros. Release 1.0.1's top GDS broke
+  TopVia1 width and space where the top's grid met the partitions' edge pins, and the antenna rule on 53
+  nets across the partitions' edges, while both checks passed (``runs/layout_faults_1_0_1.rst``). The own
+  checks ``make kit-drc`` (windows across the partitions' west and east edges only) and
+  ``make antenna-strict`` stand in; a top shape over a partition elsewhere is still judged by neither level.

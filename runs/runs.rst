@@ -537,9 +537,38 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 0.00 (sign-off)
      - +0.047 (sign-off)
      - 0
-     - router 0; DRC 0; LVS clean; antenna 0
+     - router 0; DRC 0; LVS clean; antenna 0 by sign-off; the GDS breaks TV1.a and TV1.b at the partition
+       edges and the antenna rule on 53 nets (``layout_faults_1_0_1.rst``)
      - 70% of the strips
      - 392,814
+   * - core T11
+     - the mended flow (memory pin diodes); global route, stopped: 4,805 overflows after 50 extra rounds,
+       5.22 m of wire against run T10's 4.39 m, cause not found
+     - +0.11 (tree)
+     - 0.00
+     - 0.00 (tree, before the ECO)
+     - 4,805
+     - not run
+     - 76%
+     - not read
+   * - top, early, on T11's first placed views
+     - the mended flow (no top vias over the partitions, partition pin diodes) at commit 8a1d8d0; placement
+     - +1.36
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - 69%
+     - not read
+   * - top, early, same views
+     - as above at commit aaf697b, tie-fed partition inputs with diodes too; placement
+     - -0.84 (recovery, ``u_term``)
+     - -55.42
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
@@ -552,7 +581,7 @@ trials and its sign-off runs), ``cluster_drc_first.rst`` (the top's DRC markers)
 a priori memory's channel), ``core_run_m.rst`` (partition runs M and R), ``cluster_ir_probe.rst`` (the top's
 grid probes), ``core_run_t.rst`` (partition runs S, T, T3 and T4 on the RTL after the freeze, and top runs U
 and V), ``core_run_t5.rst`` (partition runs T5, T3e and T6, and top runs W and X), ``core_run_t7.rst`` (partition
-runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree), ``core_route_1_1.rst`` (release 1.1's partition runs H and I and probes T, L, S, U, V and X), ``release_1_1_plan.rst`` (release 1.1's outline plan), ``release_1_0_1.rst`` (the release 1.0.1 run: partition run T10 built again and top run Z7 on the mended MBIST command order). Sign-off figures of run I come from
+runs T7 to T9 and top run Y), ``core_run_t10.rst`` (partition run T10 and top run Z3, both from an empty build), ``cluster_run_z4.rst`` (top runs Z4 and Z5), ``cluster_run_z6.rst`` (top run Z6, the closing ECO), ``release_1_0.rst`` (the release run), ``core_outline_probes.rst`` (release 1.1's outlines at placement and the tree), ``core_route_1_1.rst`` (release 1.1's partition runs H and I and probes T, L, S, U, V and X), ``release_1_1_plan.rst`` (release 1.1's outline plan), ``release_1_0_1.rst`` (the release 1.0.1 run: partition run T10 built again and top run Z7 on the mended MBIST command order), ``layout_faults_1_0_1.rst`` (release 1.0.1's layout faults, partition run T11 and the early top on the mended flow). Sign-off figures of run I come from
 ``signoff run signoff/chdec_core.toml`` on commit f7be326, those of top run H from
 ``signoff run signoff/chdec_cluster.toml`` on the flow of commit dc9c7b6 with partition run I, and those of top run I from the same command on commit
 e214491 with partition run I. Top run J's come from ``signoff run signoff/chdec_cluster.toml --only timing,antenna,routing,ir`` on the flow of commit f5ec64c with partition run I.
