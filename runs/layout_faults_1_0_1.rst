@@ -20,7 +20,8 @@ Faults in release 1.0.1's top GDS
    * - TopVia1 width and space (TV1.a, TV1.b)
      - 0.86 um inside a partition's west or east edge, for example (408.38, 316.26) on ``u_core0``'s west
        edge and (5490.82, 609.00) on ``u_core2``'s east edge
-     - the top's DRC takes the partition as a black box, and leaves the kit's extra rules out at this size
+     - the top's DRC takes the partition as a black box, so a top via on a partition's own cuts is judged by
+       neither level; both rules are in the kit's main deck
    * - antenna ratio, metal summed over the layers against gate area
      - 53 nets that cross a partition's edge, worst 875 against 200 on Metal4 at a crossbar buffer's input
        (``even_a_rdata[42]``, driven by a partition); partition inputs such as ``apm_even_b_wmask[0]`` 781
