@@ -47,7 +47,7 @@ report_worst_slack -min
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1 -skip_pin_swap
-# Hold buffers crowd the 19 um bands under the a priori memories, and on run L two cells there found no
+# Hold buffers crowd the bands under the a priori memories, and on run L two cells there found no
 # site within the default reach (DPL-0036); they may go as far as the pin window.
 detailed_placement -max_displacement {2000 200}
 check_placement -verbose
