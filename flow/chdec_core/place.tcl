@@ -11,17 +11,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Below the a priori memories only the band next to their pin rows takes cells, where the wrappers' and
 # collars' registers sit. Logic placed lower down reaches the units north of the memories over them, where
 # only Metal5 is free, and the horizontal wires to the window need the rest of the channel.
-# The band is four rows deep, below the two rows that the memories' halo takes. With three, the memories'
+# The band is six rows deep, below the two rows that the memories' halo takes. With three, the memories'
 # input diodes took 11% of it on run T11 (827 um2 beside 6,800 of cells), the placer moved the wrappers'
 # registers, tie cells and port buffers out to the window, 370 nets crossed the channel's mouth after the
-# tree where run T10 had 210, and global route kept 4,805 overflows.
+# tree where run T10 had 210, and global route kept 4,805 overflows. With four (run T12) the band held them
+# at placement, 156 nets crossing, but the tree's hold and repair buffers filled it to 99%, the legaliser
+# put the rest in the window, 323 nets crossed, and 3,317 overflows stayed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match u_ap_*_ram/* [$inst getName]]} {
     set box [$inst getBBox]
-    set band_bottom [expr {[$box yMin] - 6 * $row_height}]
+    set band_bottom [expr {[$box yMin] - 8 * $row_height}]
     odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] $band_bottom
   }
 }
