@@ -4,8 +4,9 @@ Release 1.0.1 layout faults and the mended flow
 
 Release 1.0.1's top GDS (top run Z7 with partition run T10) passed sign-off, but it breaks two of the kit's
 rules that sign-off does not judge where they are broken. This note gives the faults, their causes, the
-flow changes and what the changed flow has been run through so far. No level has been built to GDS on the
-changed flow yet, so nothing here is signed off.
+flow changes and what the changed flow has been run through so far. Partition run T13 and top run Z8 are
+the first GDS of both levels on the changed flow; neither passes sign-off yet (Runs T13 and Z8), so nothing
+here is signed off.
 
 Faults in release 1.0.1's top GDS
 =================================
@@ -70,6 +71,9 @@ Changes
   - tie nets take diodes too (a partition input on a tie net broke the ratio in release 1.0.1), and the
     tie split of placement leaves the diodes out of its groups, so that each follows its pin's new net.
 
+- ``flow/chdec_core/place.tcl``: the band of cells under each a priori memory is six rows deep instead of
+  three, since the input diodes and the tree's buffers no longer fitted there (below).
+
 Figures so far
 ==============
 
@@ -96,12 +100,14 @@ Figures so far
      - recovery -0.84 ns (TNS -55.4 ns) into ``u_term/tail_q``, hold +0.10 ns
 
 The early tops ran on the partition's placed views from an earlier T11 placement, as CI does. On the second,
-the placer left 47 of ``u_term``'s cells and 45 of ``u_seq``'s in the north strip, and the south strip's
-reset reaches them through a channel feedthrough: 10.17 ns from ``u_south_rst_sync/stage2`` to the
-recovery check. The diodes on the partitions' tie-fed inputs, and the tie split's leaving them out, are the only
-changes between the two, and we have not yet found why they move those cells north; the flow's strip split holds only the loader, its
-stages and the central synchroniser north. Placement there was not repaired for this path, since the tree
-and the ECO come later, but a top run on this flow must be read for it.
+the south strip's reset reaches ``u_term/tail_q`` in 10.17 ns from ``u_south_rst_sync/stage2``. We read
+that database again: every register of ``u_term`` and ``u_seq`` is in the south strip after both placement
+passes, and the 50 and 45 cells of theirs in the north strip are repair buffers that carry the names of
+their nets, on nets to the loader. The reset's buffer tree from placement's ``repair_design`` is what goes
+north: it runs from the synchroniser (3.80 mm, 0.15 mm) to buffers in the north strip (4.59 mm, 1.58 mm)
+and back down the channel feedthrough ``feed_32`` to the south strip, since its wire estimate crosses the
+partitions. We have not found why the tie-net diodes change that tree. Placement does not repair this path
+further, and the tree and the ECO come later; a top run on this flow must be read for it.
 
 The early top's grid stage removed the 352 arrays and ``check_power_grid`` found both nets connected.
 
@@ -128,10 +134,67 @@ Partition run T11's global route did not converge, and we stopped it:
      - 2.498 m
 
 Of the 3,617 congested gcells, 3,443 have no capacity left, most of them over the even a priori memory
-(x 0 to 685 um, y 100 to 464 um), on nets into it such as ``even_b_din[8]``. No cell stands over a memory,
-and the bands under the a priori memories hold as many cells as on run T10 (269 and 228 against 264 and
-248) beside 171 and 173 diodes, so the diodes did not push the wrappers' registers out. We have not found
-the cause; until it is found the partition cannot be built on this flow, and no top has been built on it.
+(x 0 to 685 um, y 100 to 464 um), on nets into it such as ``even_b_din[8]``; the rest lie at the memory's
+south-east corner, where every wire between its pins and the pin window passes under the memory
+(below: ``flow/congestion_map.py`` on the run's report and its tree database; yellow one overflow a gcell,
+orange two or three, red more). We then ran the first global route again on run T11's
+tree database, 4 threads, with the stage's layer adjustments:
+
+.. image:: core_t11_congestion.png
+   :width: 600
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - change before the first global route
+     - overflow after 50 extra rounds
+     - wire length
+   * - none (the run itself)
+     - 4,805
+     - 5.22 m
+   * - the a priori memories' input diodes removed (391)
+     - 3,924
+     - 5.08 m
+   * - every macro diode removed (1,126)
+     - 4,350
+     - 4.97 m
+   * - Metal3 and Metal5 adjustments lowered by 0.15 (13% more capacity)
+     - 3,019
+     - 4.62 m
+
+So the diodes' own pins were not the cause. We counted the nets that join a pin under the even memory
+(x under 685 um, y under 82 um) to one east of x = 685 um, which all cross the corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - after placement
+     - after the tree
+   * - T10 (band of three rows)
+     - 151
+     - 210
+   * - T11 (band of three rows, diodes)
+     - 184
+     - 370
+   * - T12 (band of four rows, diodes)
+     - 156
+     - 323
+   * - T13 (band of six rows, diodes)
+     - 95
+     - 111
+
+The band under each a priori memory had three rows of cells (the memories' halo takes the two rows next
+to the pins, and the placement blockage the rest). On run T10 its cells filled it to 94% after the tree; on
+run T11 the FIRM input diodes took 827 um2 of its 7,780, and the placer and the tree's legaliser put the
+wrappers' registers, tie cells, port buffers and hold buffers in the pin window instead. One more row
+(run T12) kept them at placement, but the tree's hold and repair buffers filled it to 99% and the crossing
+count rose again; global route kept 3,317 overflows, and we stopped the run. With six rows (run T13, commit
+9c5da53) the band is 90% full after the tree, and global route kept 67 overflows, one or two a gcell west of
+the forward metric memories, on window buffer and LLR nets, none at the corner.
 
 Grid probe
 ==========
@@ -166,10 +229,74 @@ Own checks that stand in
 - ``make antenna-strict`` runs the strict antenna deck, made from the kit's deck at run time, on both
   levels' GDS. On ``tests/cases/antenna_plate.py`` it fails on Metal1 to TopMetal2, as it should.
 
-Neither has run on a full top GDS of the changed flow. On partition run T10's GDS (release 1.0.1's partition,
+On partition run T10's GDS (release 1.0.1's partition,
 its flow built again from an empty build folder on commit 2d2545f), ``tests/layout/antenna_strict.py`` took
 about 15 minutes at four threads and failed: 10 gate shapes over the ratio of 200 without a diode from
 Metal5 up, 6 of them already at Metal4. One pair lies inside the forward metric memory ``u_fm0_ram`` at
 (1035.72, 708.37) um, a gate of the memory's own behind an input pin; the others are cell gates at
 (1192.94, 857.05), (1494.19, 858.65), (318.38, 1231.06) and (297.74, 1236.65) um. Sign-off's antenna check
 passed that partition with no net over the ratio.
+
+Runs T13 and Z8
+===============
+
+Partition run T13 is commit 9c5da53 from the partition's grid database of run T11 (the stages before
+placement did not change), 4 threads, to GDS and its three timing views. Top run Z8 is the same commit;
+to start before the partition's ECO had ended, it ran with ``CORE_VIEW_STAGE=5_route``, so its flow read
+views written from run T13's routed database before the ECO. Its GDS holds run T13's final partition
+GDS, and its sign-off run read run T13's final views. The views differ only in the antenna gate areas of
+four pins; ``make`` as committed builds the top on the final views, which was not run.
+
+.. image:: core_route_t13.png
+   :width: 600
+
+Run T13's GDS, drawn by ``flow/snapshot.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - partition run T13
+     - top run Z8
+   * - placement
+     - setup +0.31 ns; 806 input and 320 load diodes, all within 30.1 um of their pins; 95 nets across
+       the even memory's corner
+     - setup -0.77 ns (recovery into ``u_term/tail_q``, as on the early top); 1,227 diodes within 24.0 um
+   * - clock tree
+     - setup +0.06 ns, hold +0.09 ns; 111 nets across the corner; the band 90% full
+     - setup -1.33 ns, hold +0.10 ns
+   * - global route
+     - 67 overflows after 50 extra rounds, west of the forward metric memories (4.59 m); after repair
+       setup -0.19 ns, hold -0.51 ns before the ECO
+     - no overflow; setup +0.23 ns, hold -0.17 ns before the ECO
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - ECO and electrical stage (flow's extraction)
+     - setup -0.64 ns (recovery at ``odd_a_en_q``), hold +0.03 ns; 424 hold buffers; 128 diodes
+       removed beyond 40 um of their pins after legalisation
+     - closing ECO: setup +0.68 ns, hold +0.03 ns
+   * - strict antenna check (``make antenna-strict``)
+     - PASS (run T10's GDS: 10 gate shapes)
+     - see below
+   * - sign-off
+     - see below
+     - see below
+
+Sign-off of run T13 (``signoff run signoff/chdec_core.toml -j 5``) fails two groups; every other group that
+had ended when this was written passed, LVS among them:
+
+- electrical: the LLR memory's outputs ``A_DOUT[10]``, ``A_DOUT[6]`` and ``A_DOUT[3]`` drive up to 90.79 fF
+  at the slow corner, against the limit of 64 fF. The electrical stage split each of them (67.9 to
+  71.7 fF before), and its own final report shows them higher afterwards; we have not read why, and the
+  load diodes that it adds after the split are the first suspect.
+- slack: setup -0.068 ns at the slow corner in func and mbist, two endpoints, the worst
+  ``u_window_ctrl/back_read_index[2]`` to ``u_bwd/gamma[7]``.
+
+``tests/layout/kit_drc.py`` on run Z8's GDS, as ``make kit-drc`` runs it but with 3 jobs, passed: no
+marker from the kit's main or extra deck in the eight windows across the partitions' west and east edges.
+
+Sign-off of top run Z8 (``signoff run signoff/chdec_cluster.toml -j 6``) fails electrical: one driver,
+``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode. Its slack group passed.
+

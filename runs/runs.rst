@@ -543,7 +543,8 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 392,814
    * - core T11
      - the mended flow (memory pin diodes); global route, stopped: 4,805 overflows after 50 extra rounds,
-       5.22 m of wire against run T10's 4.39 m, cause not found
+       5.22 m of wire against run T10's 4.39 m; the input diodes and the tree's buffers overfilled the
+       three-row bands under the a priori memories (``layout_faults_1_0_1.rst``)
      - +0.11 (tree)
      - 0.00
      - 0.00 (tree, before the ECO)
@@ -567,6 +568,36 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - +0.10
      - not run
      - not run
+     - not read
+     - not read
+   * - core T12
+     - commit 9655054: the band under each a priori memory four rows deep; global route, stopped: 3,317
+       overflows after 50 extra rounds, the band full after the tree
+     - +0.11 (tree)
+     - 0.00
+     - +0.06 (tree)
+     - 3,317
+     - not run
+     - not read
+     - not read
+   * - core T13
+     - commit 9c5da53: the band six rows deep; GDS; whole sign-off: FAIL (setup, LLR memory output load);
+       strict antenna check PASS
+     - -0.068 (sign-off)
+     - -0.113 (sign-off)
+     - see ``layout_faults_1_0_1.rst``
+     - 67
+     - router 0
+     - not read
+     - not read
+   * - top Z8
+     - commit 9c5da53 on run T13's routed views, run T13's final GDS and views at sign-off; GDS; whole
+       sign-off: FAIL (one driver's load)
+     - PASS (sign-off slack group)
+     - 
+     - PASS (sign-off slack group)
+     - 0
+     - router 0
      - not read
      - not read
 
