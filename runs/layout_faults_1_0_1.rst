@@ -284,15 +284,22 @@ Run T13's GDS, drawn by ``flow/snapshot.py``.
      - see below
      - see below
 
-Sign-off of run T13 (``signoff run signoff/chdec_core.toml -j 5``) fails two groups; every other group that
-had ended when this was written passed, LVS among them:
+Sign-off of run T13 (``signoff run signoff/chdec_core.toml -j 5 --record``, 34 minutes) ended SIGNOFF
+FAIL: 25 groups passed, DRC, LVS, antenna, grid, IR drop, gate-level simulation and mutants among them,
+and three failed:
 
+- clocks: the clock pin of ``u_fwd/step_q[2]`` sees 159.5 ps of slew at the typical corner, against 150 ps,
+  in each mode; one of 6,001 clock pins.
 - electrical: the LLR memory's outputs ``A_DOUT[10]``, ``A_DOUT[6]`` and ``A_DOUT[3]`` drive up to 90.79 fF
   at the slow corner, against the limit of 64 fF. The electrical stage split each of them (67.9 to
   71.7 fF before), and its own final report shows them higher afterwards; we have not read why, and the
   load diodes that it adds after the split are the first suspect.
 - slack: setup -0.068 ns at the slow corner in func and mbist, two endpoints, the worst
   ``u_window_ctrl/back_read_index[2]`` to ``u_bwd/gamma[7]``.
+
+Its other figures: hold +0.029 ns, 62.9 mW, 848,702 um2 of cells and 3.60 m of wire (release 1.0.1's
+partition: +0.075 ns, 61.7 mW, 839,603 um2, 3.52 m). The run's ``--record`` rows were not committed to
+``runs/signoff.csv``, which keeps the release's figures.
 
 ``tests/layout/kit_drc.py`` on run Z8's GDS, as ``make kit-drc`` runs it but with 3 jobs, passed: no
 marker from the kit's main or extra deck in the eight windows across the partitions' west and east edges.

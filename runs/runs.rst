@@ -581,15 +581,15 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - not read
      - not read
    * - core T13
-     - commit 9c5da53: the band six rows deep; GDS; whole sign-off: FAIL (setup, LLR memory output load);
-       strict antenna check PASS
+     - commit 9c5da53: the band six rows deep; GDS; whole sign-off: FAIL (setup, one clock pin's slew, LLR
+       memory output load); strict antenna check PASS
      - -0.068 (sign-off)
      - -0.113 (sign-off)
-     - see ``layout_faults_1_0_1.rst``
+     - +0.029 (sign-off)
      - 67
-     - router 0
+     - router 0; DRC 0; LVS clean; antenna 0 by sign-off
      - not read
-     - not read
+     - 848,702
    * - top Z8
      - commit 9c5da53 on run T13's routed views, run T13's final GDS and views at sign-off; GDS; whole
        sign-off: FAIL (one driver's load)
