@@ -113,3 +113,5 @@ Weaknesses found by probes and reading
   nets across the partitions' edges, while both checks passed (``runs/layout_faults_1_0_1.rst``). The own
   checks ``make kit-drc`` (windows across the partitions' west and east edges only) and
   ``make antenna-strict`` stand in; a top shape over a partition elsewhere is still judged by neither level.
+  Both pass the first layouts of the mended flow, partition run T13 and top run Z8, which do not yet pass
+  sign-off.

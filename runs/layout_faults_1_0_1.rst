@@ -252,6 +252,11 @@ four pins; ``make`` as committed builds the top on the final views, which was no
 
 Run T13's GDS, drawn by ``flow/snapshot.py``.
 
+.. image:: cluster_route_z8.png
+   :width: 720
+
+Run Z8's GDS with the partitions' layout, drawn by ``flow/snapshot.py`` with the cell outlines hidden.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -277,9 +282,9 @@ Run T13's GDS, drawn by ``flow/snapshot.py``.
      - setup -0.64 ns (recovery at ``odd_a_en_q``), hold +0.03 ns; 424 hold buffers; 128 diodes
        removed beyond 40 um of their pins after legalisation
      - closing ECO: setup +0.68 ns, hold +0.03 ns
-   * - strict antenna check (``make antenna-strict``)
-     - PASS (run T10's GDS: 10 gate shapes)
-     - see below
+   * - strict antenna check (``make antenna-strict``, 4 threads)
+     - PASS in 15 minutes (run T10's GDS: 10 gate shapes)
+     - PASS in 34 minutes
    * - sign-off
      - see below
      - see below
