@@ -297,8 +297,8 @@ and three failed:
   in each mode; one of 6,001 clock pins.
 - electrical: the LLR memory's outputs ``A_DOUT[10]``, ``A_DOUT[6]`` and ``A_DOUT[3]`` drive up to 90.79 fF
   at the slow corner, against the limit of 64 fF. The electrical stage split each of them (67.9 to
-  71.7 fF before), and its own final report shows them higher afterwards; we have not read why, and the
-  load diodes that it adds after the split are the first suspect.
+  71.7 fF before), but the legaliser put the new buffers 150 to 345 um east of the pins (``A_DOUT[10]``'s at
+  (912.5, 1054.6) um, its pin at (568.4, 1073.5) um), so the pins now drive a longer wire than before.
 - slack: setup -0.068 ns at the slow corner in func and mbist, two endpoints, the worst
   ``u_window_ctrl/back_read_index[2]`` to ``u_bwd/gamma[7]``.
 
