@@ -310,5 +310,8 @@ partition: +0.075 ns, 61.7 mW, 839,603 um2, 3.52 m). The run's ``--record`` rows
 marker from the kit's main or extra deck in the eight windows across the partitions' west and east edges.
 
 Sign-off of top run Z8 (``signoff run signoff/chdec_cluster.toml -j 6``) fails electrical: one driver,
-``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode. Its slack group passed.
+``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode. Its other 24 groups that
+had ended when this was written passed, slack, clocks, routing, antenna, grid, IR drop, gate-level
+simulation and mutants among them; its LVS and DRC were still running after 85 minutes, so the run's
+verdict is not recorded here.
 
