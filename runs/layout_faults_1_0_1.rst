@@ -312,6 +312,6 @@ marker from the kit's main or extra deck in the eight windows across the partiti
 Sign-off of top run Z8 (``signoff run signoff/chdec_cluster.toml -j 6``) fails electrical: one driver,
 ``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode. Its other 24 groups that
 had ended when this was written passed, slack, clocks, routing, antenna, grid, IR drop, gate-level
-simulation and mutants among them; its LVS and DRC were still running after 85 minutes, so the run's
+simulation and mutants among them; its LVS and DRC groups had not reported after 85 minutes, so the run's
 verdict is not recorded here.
 
