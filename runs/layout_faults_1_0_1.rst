@@ -309,9 +309,16 @@ partition: +0.075 ns, 61.7 mW, 839,603 um2, 3.52 m). The run's ``--record`` rows
 ``tests/layout/kit_drc.py`` on run Z8's GDS, as ``make kit-drc`` runs it but with 3 jobs, passed: no
 marker from the kit's main or extra deck in the eight windows across the partitions' west and east edges.
 
-Sign-off of top run Z8 (``signoff run signoff/chdec_cluster.toml -j 6``) fails electrical: one driver,
-``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode. Its other 24 groups that
-had ended when this was written passed, slack, clocks, routing, antenna, grid, IR drop, gate-level
-simulation and mutants among them; its LVS and DRC groups had not reported after 85 minutes, so the run's
-verdict is not recorded here.
+Sign-off of top run Z8 (``signoff run signoff/chdec_cluster.toml -j 6 --record``, 93 minutes) ended
+SIGNOFF FAIL: 25 groups passed, slack (setup +0.677 ns, hold +0.030 ns), clocks, routing, antenna, grid, IR
+drop, gate-level simulation and mutants among them, and four failed:
+
+- electrical: one driver, ``fanout17326/X``, drives 310.2 fF against 300 fF at the slow corner in each mode.
+- drc: not judged. One of its KLayout workers was killed by the kernel for memory (10 GB) while the strict
+  antenna check, the partition's sign-off and CI ran beside it on this 47 GB machine; the run gives no
+  marker count.
+- lvs and levels: the partition's own sign-off run of this GDS lay in another build folder, and it failed
+  (above), so nothing showed the partition clean.
+
+The run's ``--record`` rows were not committed to ``runs/signoff.csv`` either.
 

@@ -592,12 +592,12 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 848,702
    * - top Z8
      - commit 9c5da53 on run T13's routed views, run T13's final GDS and views at sign-off; GDS; whole
-       sign-off: FAIL (one driver's load)
-     - PASS (sign-off slack group)
-     - 
-     - PASS (sign-off slack group)
+       sign-off: FAIL (one driver's load; LVS and levels on the failed partition; DRC killed for memory)
+     - +0.677 (sign-off)
+     - 0.00 (sign-off)
+     - +0.030 (sign-off)
      - 0
-     - router 0
+     - router 0; DRC not judged
      - not read
      - not read
 
