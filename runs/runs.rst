@@ -599,7 +599,7 @@ lines, the cause and the fix. Top-level figures rest on the partition's placed v
      - 0
      - router 0; DRC not judged
      - not read
-     - not read
+     - 402,230
 
 Records: ``core_pdn_metal5_straps.rst`` (partition grid), ``core_placement.rst`` (runs A to H),
 ``cluster_place_first.rst`` (top floorplan and placement), ``core_congestion.rst`` (partition global-route
